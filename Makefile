@@ -1,0 +1,27 @@
+# Sphalerite-UQA: build, test and implementation targets
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF := signoff run signoff/uqa.toml
+THREADS ?= 8
+
+-include flow.mk
+
+.PHONY: help test function early ci
+
+help:
+	@echo "make test      bench, mutants and lock through signoff (CI's function part)"
+	@echo "make ci        everything CI runs: test, the flow through placement, early sign-off, floorplan check"
+	@echo "make synth | floorplan | place | check-floorplan   flow stages (see doc/flow.rst)"
+
+# Function checks on the RTL
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+test: function
+
+# Constraints and taps on the placed database
+early: place
+	$(SIGNOFF) --early build/flow/3_place.odb -j $(THREADS) --out build/signoff/early
+
+ci: function ci-flow early check-floorplan check-floorplan-fault

@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+only the requirements and the plan and worked concrete cases through it. Every
+finding that held is listed here with its failing case, its severity, the fix that
+went into the specification, and the testbench run or flow run that covers it.
+Testbench runs are named as ``test=NAME`` of the top-level bench (see
+:doc:`verification`). The status of each run is in the run records and the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 32 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A reset of one domain alone (``rx_rst_n`` while ``eq`` reads one half and
+       capture fills the other) returns that side's Gray pointers and ownership
+       levels to 0 while the other side keeps its own. The core sees stale
+       descriptors and a phantom full half, and capture writes a half that ``eq``
+       still reads. A core reset alone makes capture pop stale windows.
+     - Every crossing is cleared from both sides, each domain's reset being held
+       until the partners acknowledge it. A burst in flight across a reset of a
+       domain it touches is dropped and counted. A half returns to capture only
+       after the core has released it.
+     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_reg``
+   * - R2
+     - serious
+     - The register request and answer crossed as toggles. A core reset between
+       the request toggle and its sampling resets the answer toggle, so the port
+       either answers a read that never happened or the host hangs.
+     - Four-phase level handshake with both levels reset to 0. A request held
+       across a core reset is performed once after it. A register-domain reset
+       withdraws the request and discards the answer. No ``reg_ack`` while either
+       domain is in reset.
+     - The three reset runs, each with a read and a write pending at the reset
+   * - R3
+     - serious
+     - A zero-length allocation for a watched SID queues a window, capture hands
+       over an empty half, and ``eq`` trains on an older burst's symbols and writes
+       its results into the record. A burst shorter than its preamble fails the
+       same way.
+     - ``sched`` drops and counts length-0 allocations. ``eq`` drops and counts a
+       burst of fewer than ``P + 1`` symbols, releases the half, writes no record.
+     - ``test=errors``
+   * - R4
+     - serious
+     - With strict ping-pong a 1,024-symbol burst followed by a 256-symbol one
+       makes the third burst find both halves held.
+     - The specification states the length rule (no loss while each burst is at
+       least 0.77 of the one before). Overruns are counted and raise an
+       interrupt. The sustained workload keeps to the rule.
+     - ``test=workload`` (``bench_capture_overruns`` = 0, ``bench_eq_msym_s`` at
+       least 13.3), ``test=long_short_long`` (exactly one overrun, then recovery)
+   * - R5
+     - serious
+     - Group delay from neighbouring-bin phases with the main tap at 6 turns
+       neighbouring bins by 180 degrees, and at 8 every bin reads -4 symbols.
+       Twelve bins give only 11 differences.
+     - Twiddle index ``(2k - 11)(m - p) mod 24``, removing the main tap's delay.
+       Bins 11 and 0 are neighbours across the band edge, and each group delay is
+       a central difference.
+     - ``test=channels`` (flat channel, main tap at 6 and 8, group delay flat;
+       echo channels against the model)
+   * - R6
+     - serious at 5 lanes
+     - At 5 lanes the error of a symbol is usable one cycle after tap group 0 of
+       slot ``n + 2`` is updated.
+     - The quantized error is formed in the slice cycle beside the decision
+       register. The cycle tables at 4 and 5 lanes are in :doc:`equalizer`.
+     - Assertions in the equalizer RTL on both latencies, run by every bench run
+       at the chosen ``LANES`` and by the equalizer unit bench at 4 and 5 lanes
+   * - R7
+     - minor
+     - At 3 lanes the symbol rate is 10.0 Msym/s, short of the 10.24 that two passes
+       need.
+     - Only 4 or 5 lanes. The cell count of the first synthesis chooses.
+     - The cell-count record of the first synthesis and the throughput goal
+   * - R8
+     - minor
+     - The data-flow figure sent the burst descriptor from ``sched`` to ``eq``, so a
+       dropped window would pair the next half with the wrong modem.
+     - The descriptor travels only with the captured half.
+     - ``test=errors`` (late windows, each record's modem checked)
+   * - R9
+     - minor
+     - The host reassigns a watch-list entry while bursts of the old modem are in
+       flight, and their results land in the new modem's record.
+     - Each window and descriptor carries the allocation's SID, and ``rec`` drops an
+       update whose SID no longer matches the entry (see C5).
+     - ``test=reassign``
+   * - R10
+     - serious (floorplan)
+     - Two 2 x 2 SRAM blocks in opposite corners meet at the centre and leave no
+       room for the logic, and each SRAM's read or write bus faces away.
+     - Three bands: capture row along the south edge, record row mirrored along
+       the north edge against the east side, logic in data-flow order between.
+     - The placed floorplan, its layout picture and the floorplan check in CI
+   * - R11
+     - noted
+     - The cell ceiling of 80,000 is twice the planned 40,000.
+     - Not changed. The planned size is held by the project's own count at first
+       synthesis, with ``LANES`` set to come nearest 40,000 instances.
+     - The cell-count record of the first synthesis
+   * - R12
+     - noted
+     - With one update sweep per burst, two updates of one modem would always be
+       far apart and the bypass would never act.
+     - Two update sources into one queue, so one modem's equalizer update can
+       issue right behind its previous response update.
+     - ``test=same_modem`` (``CNT_BYPASS`` above 0)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 32 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - The response came from the feed-forward taps alone. On a channel
+       ``1 + 0.1 z^-2`` LMS may split the echo between ``w[p+2]`` and ``b[2]``, and the
+       response then reads -26 dB, or a flat channel when the feedback taps do all
+       the work.
+     - The snapshot holds all 32 taps. Bins come from ``W / (1 + B)`` and the
+       micro-reflection ratio from the first-order channel estimate
+       ``b[d] - w[p+d] / w[p]``.
+     - ``test=channels`` (echo channel: record against the model, ratio near
+       -20 dB); the response unit bench (echo in ``w`` alone, in ``b`` alone, split)
+   * - C2
+     - serious
+     - With every decision a small odd integer, preamble decisions are +-1, so
+       feedback taps trained on the QPSK preamble are four times too large for a
+       64-QAM payload on DOCSIS's equal-power grid.
+     - One amplitude grid for training, slicer and feedback: QPSK +-4, 16-QAM +-2
+       and +-6, 64-QAM +-1 to +-7.
+     - ``test=channels`` and ``test=workload`` (16-QAM and 64-QAM payload after a
+       QPSK preamble on echo channels, MER above its floor and records against
+       the model)
+   * - C3
+     - serious
+     - If a reset's copy in another domain asserts asynchronously, that side's
+       pointers clear at any moment while the logic sampling them runs on. If it
+       is a plain two-flop level, a 12.5 ns core reset can fall between two
+       24.4 ns edges and clear only one side.
+     - Each reset is held until the partner domains acknowledge it, is applied
+       there as a synchronous clear, and incoming pointers and levels cross
+       through one flop more than the reset level.
+     - ``test=reset_core`` (a one-cycle ``rst_n`` pulse among them),
+       ``test=reset_rx``, ``test=reset_reg``
+   * - C4
+     - serious
+     - Nothing cleared a record when its watch-list entry was reassigned, so the
+       new modem's first burst was folded into the old modem's totals. The first
+       update after power-up started from undefined SRAM contents.
+     - A fresh flag per record, set by core reset and by any ``WATCH_SID`` write.
+       Host reads of a fresh record return 0, and its first update writes all 32
+       words from zero.
+     - ``test=reassign``, ``test=reset_core``
+   * - C5
+     - serious
+     - Two SID writes while a window of the old modem waits restore a one-bit
+       generation, so the stale burst is folded into a third modem's record.
+     - Windows and descriptors carry the allocation's 14-bit SID, and ``rec``
+       compares it with the entry's SID at update time.
+     - ``test=reassign`` (A, then B, then C while a window of A waits)

@@ -1,0 +1,504 @@
+Sphalerite-UQA interface
+========================
+
+This is what a user of ``uqa`` sees at its ports and in its registers. A testbench
+written from this page and from the number formats in the specification
+(:doc:`specification`) should be able to check every result of the block.
+
+Ports
+-----
+
+Every input is registered at the port before any logic, and every output comes
+straight from a flop. Inputs are sampled on the rising edge of the clock named in
+the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 80 MHz (12.5 ns).
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low.
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - Receiver symbol clock, 40.96 MHz (24.414 ns).
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - Receiver-domain reset, active low.
+   * - ``rx_valid``
+     - in
+     - 1
+     - rx_clk
+     - One symbol on ``rx_i`` and ``rx_q`` in this cycle.
+   * - ``rx_i``, ``rx_q``
+     - in
+     - 12 each
+     - rx_clk
+     - Symbol, two's complement. The constellation unit ``u`` is 128 LSB
+       (see Number formats in the specification).
+   * - ``rx_ms_start``
+     - in
+     - 1
+     - rx_clk
+     - Qualified by ``rx_valid``. This symbol is the first of minislot ``rx_minislot``.
+   * - ``rx_minislot``
+     - in
+     - 32
+     - rx_clk
+     - Minislot number, read only when ``rx_ms_start`` and ``rx_valid`` are high.
+   * - ``alloc_valid``
+     - in
+     - 1
+     - clk
+     - An allocation entry is offered.
+   * - ``alloc_ready``
+     - out
+     - 1
+     - clk
+     - The entry is taken in a cycle where ``alloc_valid`` and ``alloc_ready`` are both high.
+   * - ``alloc_entry``
+     - in
+     - 64
+     - clk
+     - SID [63:50], IUC [49:46], start minislot [45:14], length in minislots [13:0].
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 25 MHz (40 ns).
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register-domain reset, active low.
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - Access request. Held high until ``reg_ack``, then low for at least one cycle.
+   * - ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write. Held with ``reg_req``.
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg_clk
+     - Word address. Held with ``reg_req``.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - Write data. Held with ``reg_req``.
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - High for exactly one cycle when the access is complete.
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - Read data, valid in the cycle of ``reg_ack`` of a read. Zero after a write.
+   * - ``reg_irq``
+     - out
+     - 1
+     - reg_clk
+     - High while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test: every clock gate open, reset synchronizers bypassed.
+       Must be 0 in functional use.
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - Scan shift enable (scan mode only).
+   * - ``scan_in``
+     - in
+     - 8
+     - clk
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     - clk
+     - Scan chain outputs. Low in the RTL, where the chains are not yet stitched.
+
+Allocation port
+~~~~~~~~~~~~~~~
+
+``alloc_ready`` is low while the core is in reset and for the cycles that the
+reset release takes (see Resets below). It also drops when the window queue (16
+entries) is full, so an allocation is never lost inside the block. When
+``CTRL.ENABLE`` is 0 allocations are still taken and counted, but none matches.
+
+An allocation matches watch-list entry ``e`` when the entry is enabled, its SID
+equals the allocation's SID, and bit IUC of its IUC mask is set. When several
+entries match, the lowest index wins. A matching allocation of length 0 is
+counted in ``CNT_ZERO`` and dropped. Any other match queues a window carrying the
+modem number ``e``, the SID, the IUC, the start minislot and the length.
+
+Receiver port and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Capture compares the oldest queued window with the minislot numbers that arrive
+with ``rx_ms_start``. Minislot numbers are compared modulo 2^32, as
+``(rx_minislot - start)`` read as a signed number.
+
+* When a minislot starts whose number equals the window's start, the burst begins
+  with that symbol. It ends just before the first symbol of minislot
+  ``start + length``, or after 1,024 symbols. A burst cut at 1,024 symbols is
+  counted in ``CNT_LONG`` (interrupt ``LONG``) and processed as a 1,024-symbol burst.
+* When a minislot starts whose number is later than the window's start, the window
+  is late. It is dropped and counted in ``CNT_LATE`` (interrupt ``LATE``), and the
+  next window is compared at the same symbol.
+* A window whose start arrives while another burst is still being captured is
+  late in the same way.
+* When a window starts and neither half of the capture buffer is free, the burst
+  is dropped and counted in ``CNT_OVERRUN`` (interrupt ``OVERRUN``).
+
+Bursts of one modem may follow each other back to back, the second starting in
+the minislot where the first ends. Symbols with ``rx_valid`` low are skipped and
+take no buffer space.
+
+Ping-pong length rule
+~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer holds a half for two passes, ``2 (N + p) S`` core cycles for a burst
+of ``N`` symbols (about 0.15 us a symbol at four lanes), while capture fills the
+other half at 0.195 us a symbol. A burst is lost when it starts while both halves
+are held. With back-to-back bursts this happens when a burst is shorter than
+about 0.77 of the one before it. Workloads that keep each burst at least 0.8 of
+the one before it see no overrun.
+
+Register port
+~~~~~~~~~~~~~
+
+An access starts when ``reg_req`` is seen high after having been low. The address,
+``reg_we`` and ``reg_wdata`` are taken in that cycle. ``reg_ack`` follows after a
+latency that is not fixed (typically 5 to 8 ``reg_clk`` cycles, and up to about 20
+when a record read waits behind an update). Only one access is outstanding.
+
+``reg_ack`` is never given while the register domain or the core is in reset. A
+request that is held while the core is in reset is performed exactly once after
+the core's reset ends. A register-domain reset withdraws the request, and any
+answer that was on its way is discarded.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. Unmapped addresses read 0 and ignore
+writes. Read-only registers ignore writes unless stated. Every register returns to
+its reset value on a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x55514131
+     - Block identifier.
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - 0x00000600
+     - [0] ENABLE, match allocations. [12:8] MAIN_TAP, position ``p`` of the main tap
+       (0 to 23). A write of a value above 23 stores 23.
+   * - 0x0002
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] OVERRUN, [1] LATE, [2] LONG, [3] SHORT, [4] RESET_DROP, [5] RECORD,
+       [6] STALE. Writing 1 clears a bit. An event in the same cycle wins.
+   * - 0x0003
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Same bits as ``IRQ_STATUS``.
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] EQ_BUSY, [1] RESP_BUSY, [2] REC_BUSY.
+   * - 0x0008
+     - ``CNT_ALLOC``
+     - RC
+     - 0
+     - Allocations taken.
+   * - 0x0009
+     - ``CNT_MATCH``
+     - RC
+     - 0
+     - Windows queued.
+   * - 0x000A
+     - ``CNT_ZERO``
+     - RC
+     - 0
+     - Matching allocations of length 0, dropped.
+   * - 0x000B
+     - ``CNT_LATE``
+     - RC
+     - 0
+     - Late windows, dropped.
+   * - 0x000C
+     - ``CNT_OVERRUN``
+     - RC
+     - 0
+     - Bursts dropped because both halves were held.
+   * - 0x000D
+     - ``CNT_LONG``
+     - RC
+     - 0
+     - Bursts cut at 1,024 symbols.
+   * - 0x000E
+     - ``CNT_SHORT``
+     - RC
+     - 0
+     - Bursts of fewer than ``PRE_LENGTH + 1`` symbols, dropped by the equalizer.
+   * - 0x000F
+     - ``CNT_RESET_DROP``
+     - RC
+     - 0
+     - Windows, descriptors and bursts in capture dropped by a reset of another domain.
+   * - 0x0010
+     - ``CNT_STALE``
+     - RC
+     - 0
+     - Updates dropped because the entry's SID no longer matches.
+   * - 0x0011
+     - ``CNT_BURSTS``
+     - RC
+     - 0
+     - Bursts equalized (equalizer updates issued).
+   * - 0x0012
+     - ``CNT_BYPASS``
+     - RC
+     - 0
+     - Record words whose read was served from a write still in flight.
+   * - 0x0013
+     - ``EQ_CYCLES``
+     - RO
+     - 0
+     - Core cycles from the first to the last decision of the last burst, inclusive.
+   * - 0x0014
+     - ``EQ_DECISIONS``
+     - RO
+     - 0
+     - Decisions made in both passes of the last burst (``2 N``).
+   * - 0x0040 + 2i
+     - ``PROFILE_A[i]``
+     - RW
+     - 0
+     - Burst profile of IUC ``i`` (0 to 15). [11:0] PRE_OFFSET, first preamble
+       symbol in the preamble store. [21:12] PRE_LENGTH, preamble symbols ``P``.
+   * - 0x0041 + 2i
+     - ``PROFILE_B[i]``
+     - RW
+     - 0
+     - [1:0] MOD: 0 QPSK, 1 16-QAM, 2 and 3 64-QAM. [7:4] TRAIN_SHIFT and [11:8]
+       TRACK_SHIFT, the LMS step shifts ``s`` for training and decision-directed symbols.
+   * - 0x0100 + 2e
+     - ``WATCH_SID[e]``
+     - RW
+     - 0
+     - Watch-list entry ``e`` (0 to 63), which is modem ``e``. [13:0] SID, [31] ENABLE.
+       A write sets the entry's record fresh (see Records).
+   * - 0x0101 + 2e
+     - ``WATCH_IUC[e]``
+     - RW
+     - 0
+     - [15:0] IUC mask.
+   * - 0x1000 to 0x10FF
+     - ``PREAMBLE[j]``
+     - RW
+     - kept
+     - Preamble store, 16 QPSK symbols a word. Not cleared by reset.
+   * - 0x2000 to 0x27FF
+     - ``CAPTURE[h][i]``
+     - RO
+     - kept
+     - Captured symbol ``i`` of half ``h`` at 0x2000 + 1024 h + i. I in [23:12], Q in
+       [11:0], [31:24] zero.
+   * - 0x8000 to 0x87FF
+     - ``RECORD[m][w]``
+     - RW
+     - kept
+     - Word ``w`` of modem ``m``'s record at 0x8000 + 32 m + w.
+
+RC counters are 32 bits and wrap. Reading does not change them. A write of any
+value clears the counter.
+
+The preamble store holds one long QPSK superstring. Symbol ``t`` (0 to 4,095) is in
+word ``t / 16``, bits ``2 (t mod 16)`` (I) and ``2 (t mod 16) + 1`` (Q). A bit of 0
+is +4 ``u`` and a bit of 1 is -4 ``u`` on its axis. Symbol indices wrap at 4,096.
+
+Records
+-------
+
+Each watched modem ``m`` has a 32-word record. The equalizer's update (at the end
+of pass 2) writes words 0 to 4, and the response update (about 1,000 cycles later)
+writes words 0 and 5 to 29. Words 30 and 31 are written 0 by a fresh record's first
+update and are otherwise left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 54 20
+
+   * - Word
+     - Name
+     - Fields
+     - Written by
+   * - 0
+     - ``SUMMARY``
+     - [15:0] BURSTS, equalizer updates folded in (wraps). [31:16] RESPONSES,
+       response updates folded in (wraps).
+     - both, read-modify-write
+   * - 1
+     - ``LAST_ENERGY``
+     - Error energy of the last burst's pass-2 payload.
+     - equalizer
+   * - 2
+     - ``LAST_INFO``
+     - [10:0] payload symbols ``N - P``. [14:11] IUC. [26:16] captured symbols ``N``.
+     - equalizer
+   * - 3
+     - ``TOTAL_ENERGY``
+     - Sum of ``LAST_ENERGY`` over the bursts folded in, saturating at 2^32 - 1.
+     - equalizer, read-modify-write
+   * - 4
+     - ``TOTAL_SYMBOLS``
+     - Sum of payload symbols, saturating at 2^32 - 1.
+     - equalizer, read-modify-write
+   * - 5
+     - ``REFLECTION``
+     - [15:0] micro-reflection ratio, signed, 1/256 dB. [21:16] delay of the largest
+       echo in symbols from the main tap, signed. [28:24] main tap position ``p``.
+     - response
+   * - 6 + k
+     - ``BIN[k]``
+     - Bin ``k`` = 0 to 11. [15:0] amplitude, signed, 1/256 dB relative to the mean of
+       the 12 bins. [31:16] group delay, signed, 1/256 symbol.
+     - response
+   * - 18 + k
+     - ``PHASE[k]``
+     - [15:0] phase of bin ``k``, 1/65,536 of a turn. [31:16] zero.
+     - response
+
+MER is not formed in hardware. For a burst of modulation with mean symbol energy
+``Es`` (in ``u^2``: 32 for QPSK, 40 for 16-QAM, 42 for 64-QAM), the host computes
+``MER = 10 log10(Es 16384 n / E)`` from an energy ``E`` and its symbol count ``n``
+(16,384 = ``u^2`` in LSB^2).
+
+Fresh records
+~~~~~~~~~~~~~
+
+A record is fresh after a core reset and after any write to its ``WATCH_SID``.
+While it is fresh, host reads of it return 0. The next update to it, of either
+kind, takes every old word as 0 and writes all 32 words, then the record is no
+longer fresh. Host writes to a fresh record are performed but leave it fresh.
+
+An update carries the SID of the allocation that started its burst. When the
+update reaches the record, ``rec`` compares that SID with the entry's SID at that
+moment. If they differ, the update is dropped and counted in ``CNT_STALE``
+(interrupt ``STALE``). A reassigned entry therefore never mixes two modems, even
+when its SID is written twice while bursts of the old modem are in flight.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Host access and an update on one record SRAM
+     - ``rec`` serves one request at a time: a host access, or a whole update sweep.
+       At a sweep boundary a waiting host access goes first, then an equalizer
+       update, then a response update. A host read waits at most one sweep (32
+       cycles) plus its own access. A host write served before an update is seen
+       by that update's read-modify-write.
+   * - Two updates of one modem back to back
+     - The second sweep's reads see the first sweep's writes, also while those are
+       still in flight (the bypass, counted in ``CNT_BYPASS``).
+   * - Host write to ``WATCH_SID`` or ``WATCH_IUC`` while allocations are matched
+     - The write takes effect between two allocations. An allocation is matched
+       wholly against the entries before the write or wholly after it. Windows
+       already queued keep the SID they were matched with.
+   * - Host write to the preamble store while a burst of that preamble is equalized
+     - The order is free. That burst may read either value of the word, so its
+       results are undefined. Write preambles while their IUCs are masked off.
+   * - Host write to a burst profile or ``CTRL.MAIN_TAP`` while in use
+     - The equalizer copies the profile and ``MAIN_TAP`` when it starts a burst. A
+       write takes effect from the next burst.
+   * - Host read of ``CAPTURE`` while capture writes or the equalizer reads
+     - The equalizer has priority on the read port. The host read waits for a free
+       cycle. The value is whatever the buffer holds then (order free against capture).
+   * - Host write to ``IRQ_STATUS`` and an event on the same bit
+     - The event wins and the bit stays set.
+   * - Host write to a counter and an event
+     - The write wins, and the counter reads 0.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously. A domain leaves
+reset only after every domain that it talks to has seen the reset and cleared its
+own side of their crossings (see Clocks and resets in the specification). A reset
+of one domain leaves the other two running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Registers, watch list, profiles, counters and interrupts return to reset
+       values. Every record becomes fresh. The window queue and the descriptor
+       queue are emptied on both sides. The burst being captured is dropped and both
+       halves return to capture. The equalizer, response and record units stop.
+       ``alloc_ready`` is low. A register access held by the host is answered once,
+       after the reset ends. The preamble store and the record SRAMs keep their
+       contents.
+   * - ``rx_rst_n`` alone
+     - Capture, its timebase and its counters of the current burst return to idle.
+       The burst being captured and every queued window are dropped, as are
+       descriptors not yet taken by the equalizer. The core counts each of these in
+       ``CNT_RESET_DROP``. A half that the equalizer holds stays held until the
+       equalizer releases it. Symbols are ignored during the reset.
+   * - ``reg_rst_n`` alone
+     - ``reg_ack`` and ``reg_irq`` are low. A pending request is withdrawn and its
+       answer discarded. A write that had already reached the core completes.
+
+After any reset ends, an access in the first cycle is served normally: the first
+allocation offered with ``alloc_ready`` high is taken, the first symbol with
+``rx_valid`` is captured if a window is due, and a request raised in the first
+``reg_clk`` cycle is answered.

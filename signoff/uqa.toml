@@ -1,0 +1,26 @@
+# Sign-off configuration of the flat block uqa; the limits come from the specification
+include = "signoff/uqa.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/uqa_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/uqa_scan.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[power]
+workload = "test=workload"

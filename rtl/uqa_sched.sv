@@ -1,0 +1,248 @@
+// Allocation matcher and owner of the watch list. Every allocation from the MAC is
+// registered at the port, passes through a three-entry queue, and is compared from
+// the head of that queue with all 64 watch-list entries in one cycle. The lowest
+// matching entry is picked in the next cycle to form a window for the window queue.
+// The queue catches the allocations already on their way when alloc_ready drops,
+// so nothing is lost when the window queue backs up.
+module uqa_sched (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        alloc_valid,
+  input  logic [63:0] alloc_entry,
+  input  logic        enable,
+  output logic        alloc_ready,
+  output logic        win_valid,
+  output logic [69:0] win_data,
+  input  logic        win_ready,
+  input  logic        wl_we,
+  input  logic [6:0]  wl_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] wl_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [6:0]  wl_raddr,
+  output logic [31:0] wl_rdata,
+  input  logic [5:0]  lookup_modem,
+  output logic [13:0] lookup_sid,
+  output logic        lookup_fresh,
+  input  logic        fresh_clear,
+  input  logic [5:0]  fresh_clear_modem,
+  output logic        ev_alloc,
+  output logic        ev_match,
+  output logic        ev_zero
+);
+
+  logic [13:0] watch_sid    [64];
+  logic        watch_enable [64];
+  logic [15:0] watch_iuc    [64];
+  logic [63:0] fresh;
+  logic [63:0] hits;
+
+  logic        port_valid;
+  logic        ready_seen;
+  logic [63:0] port_entry;
+  logic        port_taken;
+
+  logic [2:0]  queue_valid;
+  logic [2:0]  queue_shifted;
+  logic [2:0]  queue_fill;
+  logic [63:0] queue_entry [3];
+  logic        queue_pop;
+  logic [13:0] head_sid;
+  logic [3:0]  head_iuc;
+
+  logic        match_valid;
+  logic        match_ready;
+  logic [63:0] match_entry;
+  logic [63:0] match_hits;
+  logic        match_enable;
+  logic        match_zero;
+
+  logic [63:0] level_any;
+  logic [5:0]  level_index [64];
+  logic        match_found;
+  logic        window_next;
+  logic        output_free;
+
+  // Port registers
+  // The entry flop has no enable: alloc_valid arrives 5.6 ns into the cycle and
+  // would leave too little time for a clock-gate enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      port_valid <= alloc_valid;
+      ready_seen <= alloc_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_entry <= alloc_entry;
+  end
+
+  assign port_taken = port_valid && ready_seen;
+
+  // Allocation queue
+  // Ready comes from a flop, so after the queue decides to stop, one allocation is
+  // still in the port register and one more can be taken. Ready is therefore kept
+  // high only while at most one slot will be in use. The compare reads the head
+  // slot without a bypass mux, which would put its select tree in series with the
+  // 64-way fanout of the head.
+  assign queue_pop = match_ready && queue_valid[0];
+
+  always_comb begin
+    queue_shifted = queue_pop ? {1'b0, queue_valid[2:1]} : queue_valid;
+    queue_fill = ~queue_shifted & {queue_shifted[1:0], 1'b1};
+    if (!port_taken) begin
+      queue_fill = 3'b000;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= 3'b000;
+      alloc_ready <= 1'b0;
+    end else begin
+      queue_valid <= queue_shifted | queue_fill;
+      alloc_ready <= !(queue_shifted[1] || queue_fill[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (queue_fill[slot]) begin
+        queue_entry[slot] <= port_entry;
+      end else if (slot < 2 && queue_pop && queue_valid[slot + 1]) begin
+        queue_entry[slot] <= queue_entry[slot + 1];
+      end
+    end
+  end
+
+  // Watch list and compare
+  assign head_sid = queue_entry[0][63:50];
+  assign head_iuc = queue_entry[0][49:46];
+
+  for (genvar e = 0; e < 64; e++) begin : entry
+    logic sid_write;
+    logic iuc_write;
+
+    assign sid_write = wl_we && wl_addr == 7'(2 * e);
+    assign iuc_write = wl_we && wl_addr == 7'(2 * e + 1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        watch_sid[e] <= '0;
+        watch_enable[e] <= 1'b0;
+      end else if (sid_write) begin
+        watch_sid[e] <= wl_wdata[13:0];
+        watch_enable[e] <= wl_wdata[31];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        watch_iuc[e] <= '0;
+      end else if (iuc_write) begin
+        watch_iuc[e] <= wl_wdata[15:0];
+      end
+    end
+
+    // A SID write in the same cycle as a clear wins, so that the new modem's first
+    // update still starts from an empty record.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fresh[e] <= 1'b1;
+      end else if (sid_write) begin
+        fresh[e] <= 1'b1;
+      end else if (fresh_clear && fresh_clear_modem == 6'(e)) begin
+        fresh[e] <= 1'b0;
+      end
+    end
+
+    assign hits[e] = watch_enable[e] && watch_sid[e] == head_sid && watch_iuc[e][head_iuc];
+  end
+
+  // Match registers
+  // Every entry is read in the cycle the allocation leaves the head slot. A host
+  // write in that cycle lands on the closing edge, so the allocation is matched
+  // wholly against the list before the write. Without back-pressure this is two
+  // cycles after the handshake at the port.
+  assign output_free = !win_valid || win_ready;
+  assign match_ready = !match_valid || output_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+    end else if (match_ready) begin
+      match_valid <= queue_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      match_entry <= queue_entry[0];
+      match_hits <= hits;
+      match_enable <= enable;
+      match_zero <= queue_entry[0][13:0] == 14'd0;
+    end
+  end
+
+  // Lowest matching entry
+  // The tree is built in place: level l leaves its results in the first 32 >> l slots.
+  always_comb begin
+    level_any = match_hits;
+    for (int j = 0; j < 64; j++) begin
+      level_index[j] = '0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int j = 0; j < (32 >> level); j++) begin
+        level_index[j] = level_any[2 * j] ? level_index[2 * j] : level_index[2 * j + 1] | 6'(1 << level);
+        level_any[j] = level_any[2 * j] || level_any[2 * j + 1];
+      end
+    end
+  end
+
+  assign match_found = match_valid && match_enable && level_any[0];
+  assign window_next = match_found && !match_zero;
+
+  // Window register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_valid <= 1'b0;
+    end else if (output_free) begin
+      win_valid <= window_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free && window_next) begin
+      win_data <= {level_index[0], match_entry};
+    end
+  end
+
+  // Events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_alloc <= 1'b0;
+      ev_match <= 1'b0;
+      ev_zero <= 1'b0;
+    end else begin
+      ev_alloc <= port_taken;
+      ev_match <= win_valid && win_ready;
+      ev_zero <= output_free && match_found && match_zero;
+    end
+  end
+
+  // Host read and record lookup
+  always_ff @(posedge clk) begin
+    if (wl_raddr[0]) begin
+      wl_rdata <= {16'h0000, watch_iuc[wl_raddr[6:1]]};
+    end else begin
+      wl_rdata <= {watch_enable[wl_raddr[6:1]], 17'h00000, watch_sid[wl_raddr[6:1]]};
+    end
+  end
+
+  assign lookup_sid = watch_sid[lookup_modem];
+  assign lookup_fresh = fresh[lookup_modem];
+
+endmodule

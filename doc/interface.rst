@@ -208,7 +208,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. Unmapped addresses read 0 and ignore
-writes. Read-only registers ignore writes unless stated. Every register returns to
+writes, and so do the bits outside a register's fields (``PROFILE_B`` [3:2], for
+example). Read-only registers ignore writes unless stated. Every register returns to
 its reset value on a core reset.
 
 .. list-table::

@@ -1,0 +1,455 @@
+Sphalerite-UQA response unit
+============================
+
+The response unit ``uqa_resp`` turns a snapshot of the equalizer's taps into the
+response words of a record: amplitude, group delay and phase of the total
+response ``E = W / (1 + B)`` at 12 bins, and the micro-reflection ratio with the
+delay of the largest echo (see Response in :doc:`specification` and Records in
+:doc:`interface`). It copies the 32 taps and ``p``, rotates every tap onto every
+bin on one lifting rotation lane, measures each bin's ``W`` and ``D`` with a
+vectoring CORDIC and a logarithm unit, and then searches the taps for the largest
+echo on a small multiplier. One snapshot takes 757 to 853 cycles.
+
+This page gives the arithmetic exactly. The bit-exact model ``model/resp.py``
+(``run_response``) follows it step for step, and the unit testbench compares the
+RTL with the model on every output bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - ``uqa_resp``
+     - Snapshot register, read port, schedule, bin accumulator, mean and group
+       delay passes, result registers, handshakes.
+   * - ``uqa_resp_lane``
+     - Trivial rotation and three lifting shears, one tap a cycle.
+   * - ``uqa_resp_cordic``
+     - Vectoring CORDIC, 16 cycles a vector.
+   * - ``uqa_resp_log``
+     - ``20 log10`` of a magnitude, and the difference of a pair in 1/256 dB.
+   * - ``uqa_resp_echo``
+     - Micro-reflection search on an 18 x 18 bit multiplier.
+   * - ``uqa_resp_booth``, ``uqa_resp_csa_tree``
+     - Radix-4 Booth partial products and Wallace reduction to carry-save form,
+       shared by the lane, the echo multiplier and the logarithm.
+
+Handshakes
+----------
+
+The unit has one result register, and it doubles as working storage, so a new
+snapshot is taken only when the previous result has gone to ``rec``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Signal
+     - Behaviour
+   * - ``snap_ready``
+     - High for one cycle after the edge that copies the snapshot. The copy
+       happens when ``snap_valid`` is high and ``busy`` is low.
+   * - ``busy``
+     - Rises with the copy and falls at the edge where ``resp_upd_ready`` is seen
+       with ``resp_upd_valid`` high. It therefore also covers the wait for ``rec``,
+       which keeps the unit's clock running when the ready pulse comes.
+   * - ``resp_upd_valid``
+     - Rises when the micro-reflection result is in and falls at ``resp_upd_ready``.
+       Every result output is a register that holds while it is high.
+   * - ``resp_modem``, ``resp_sid``, ``resp_main``
+     - The snapshot's own registers.
+
+All three control outputs come from flops. With the root clock gate the clock
+starts one cycle after ``snap_valid`` rises, and that cycle is simply lost. The
+snapshot, result and pipeline registers have no reset. The controls do.
+
+Schedule
+--------
+
+A step counter starts at 0 on the copy and drives a fixed schedule. The lane
+reads one tap a step for steps 0 to 383. Bin ``k`` occupies steps ``32 k`` to
+``32 k + 31``. Its first 24 slots read ``w[(p + slot) mod 24]`` and the last 8
+read ``b[1]`` to ``b[8]``. Starting at ``w[p]`` makes the twiddle index of slot
+``s`` simply ``(11 - 2k) s mod 24``, because whole turns drop out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Event
+   * - 0 to 383
+     - Lane issue. The index is registered, the 32-way multiplexer and the trivial
+       rotation follow, and the tap reaches the accumulator 8 steps after issue.
+   * - ``32 (k + 1)``
+     - ``W[k]`` is complete in the accumulator, and the CORDIC loads it.
+   * - ``32 (k + 1) + 8``
+     - ``D[k]`` is complete and moves to the hold register.
+   * - ``32 (k + 1) + 16``
+     - The CORDIC loads ``D[k]`` and hands over ``W[k]``'s magnitude and angle.
+   * - ``32 (k + 2)``
+     - ``D[k]``'s angle gives ``phase[k]``. The bin level from the log unit enters
+       the amplitude register five steps later.
+   * - 384
+     - The echo search takes over the read port and reads ``w[p]``.
+   * - 388 onward
+     - Echo search, 13 steps for each delay with a tap and 1 for each without,
+       then the winner again, the CORDIC and the log unit on ``c`` and ``w[p]``.
+   * - 424 to 444
+     - Mean of the 12 bin levels, one quotient bit a step.
+   * - 425 to 436
+     - Group delays, one bin a step.
+   * - 445 to 456
+     - The mean is subtracted from each bin level.
+
+The search covers 23 delays with a tap for ``p <= 15``, plus one for each ``p``
+above 15 (delays 1 to 8 past the last tap still have ``b[d]``). A snapshot
+therefore takes ``757 + 12 max(0, p - 15)`` cycles from the copy to
+``resp_upd_valid``. Bins are complete by step 422 and the passes end at step 456,
+well before the search can end.
+
+Bin rotations
+-------------
+
+For bin ``k`` the tap at index ``m`` is multiplied by ``exp(j 2 pi n / 24)`` with
+``n = (11 - 2k)(m - p) mod 24`` for ``w`` and ``n = (11 - 2k) j mod 24`` for
+``b[j]``. This is the specification's twiddle with its minus sign folded in.
+
+We split ``n = 6 q + r`` with ``r`` from -2 to 3, so the residual angle
+``theta = 15 r`` degrees lies between -30 and +45 degrees. The trivial rotation by
+``j^q`` swaps and negates components and widens them to 19 bits. The residual is
+applied by three shears::
+
+   x1 = (x * 2^11 + a * y  + 2^10) >>> 11
+   y1 = (y * 2^11 + s * x1 + 2^10) >>> 11
+   x2 = (x1 * 2^11 + a * y1 + 2^10) >>> 11        result x2 + j y1
+
+with ``a = round(-tan(theta / 2) 2^11)`` and ``s = round(sin(theta) 2^11)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``r``
+     - ``theta``
+     - ``a``
+     - ``s``
+   * - -2
+     - -30 deg
+     - 549
+     - -1,024
+   * - -1
+     - -15 deg
+     - 270
+     - -530
+   * - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 15 deg
+     - -270
+     - 530
+   * - 2
+     - 30 deg
+     - -549
+     - 1,024
+   * - 3
+     - 45 deg
+     - -848
+     - 1,448
+
+Both coefficients fit 12 bits, which makes six Booth digits each.
+
+This is the textbook factorization with ``(c - 1) / s`` and ``s``. The form with
+``c`` and ``(1 + s) / c`` rotates by ``theta + 90`` degrees and needs coefficients
+up to 2.41 for 45 degrees. Ours stay below 0.71, so the intermediate values never
+exceed the rotated vector's own bound of ``sqrt(2) 2^17`` and 19 bits suffice
+everywhere. Note that 45 degrees needs no care in either form. The main tap always
+has ``n = 0`` and passes exactly.
+
+Each shear is two pipeline stages. The first forms the Booth partial products of
+the coefficient against the 19-bit operand, adds the shifted addend and the
+rounding constant, and reduces everything to a sum and a carry row of 30 bits.
+The second adds the two rows. The negation bits of the partial products sit in
+the addend's low 11 bits, which are zero.
+
+The accumulator sums the rotated taps in 24 bits per component.
+``W[k] = sum of w rotated`` starts from 0, and ``D[k]`` starts from ``2^15``
+(the ``1 +`` of the feedback response). With full-range taps ``|W|`` stays below
+``24 sqrt(2) 2^17``, about ``2^22.1``.
+
+CORDIC
+------
+
+The CORDIC takes a vector of two 24-bit components and works on 26 bits, the
+input shifted left by two guard bits. The angle register ``z`` counts in
+``2^-20`` turn.
+
+* Load: if ``x < 0`` both components are inverted bit by bit and ``z = 2^19``
+  (half a turn), otherwise ``z = 0``. Inverting instead of negating costs a
+  quarter of an input LSB.
+* Iterations ``i = 0`` to 14: if ``y >= 0`` then ``x += y >> i``, ``y -= x >> i``
+  and ``z += A[i]``, otherwise the opposite signs. Both shifts use the old ``x``
+  and ``y`` and round half up, through the adders' carry inputs.
+* ``A[i] = round(atan(2^-i) / (2 pi) 2^20)``, from 131,072 down to 10.
+
+After 15 iterations ``x`` holds ``K |v|`` with ``K`` near 1.6468, and ``z`` the
+angle modulo one turn. ``K`` is the same for every vector, so it cancels in every
+ratio that we report. ``x`` stays below ``2^25``.
+
+Logarithm
+---------
+
+The log unit gives ``L(m) = 20 log10(m)`` in units of ``2^-14`` dB for a 25-bit
+magnitude ``m`` (plus a constant that cancels). With ``e`` the position of the
+leading one, the 24 bits below it are split into a 5-bit segment index, an 8-bit
+fraction ``f`` and a dropped remainder::
+
+   L = 98,642 e + T[index] + ((S[index] f + 128) >> 8)
+
+98,642 is ``20 log10(2) 2^14`` rounded. ``T[i]`` is ``20 log10(1 + i / 32) 2^14``
+raised by half of the segment's largest interpolation error (the chord's error
+plus one fraction LSB for the truncated bits) and rounded. ``S[i]`` is the
+difference of the rounded exact values at both ends. The raise centres the error
+on zero, and within an octave ``L`` is off by at most 17 units (0.001 dB). The
+octave constant adds 0.4 units per octave, which cancels in a pair of similar
+magnitudes. A magnitude of 0 reads as 1.
+
+A pair of logarithms becomes a level in 1/256 dB::
+
+   level = sat16((L1 - L2 + 32) >> 6)
+
+that is, rounded half up and saturated to -32,768 to 32,767.
+
+Bins
+----
+
+For each bin the CORDIC measures ``W[k]`` and then ``D[k]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Result
+     - Arithmetic
+   * - Bin level
+     - ``level[k] = sat16((L(|W|) - L(|D|) + 32) >> 6)`` in 1/256 dB.
+   * - Phase
+     - ``phase[k] = ((zW - zD + 8) mod 2^20) >> 4``, 1/65,536 turn.
+   * - Mean
+     - ``mean = floor((sum of level[k] + 6) / 12)``, which rounds half up. We add
+       ``12 * 32,768`` to make the dividend positive and divide by 12 one bit a
+       step (20 steps), then remove the offset again.
+   * - Amplitude
+     - ``amp[k] = sat16(level[k] - mean)``.
+   * - Group delay
+     - ``gd[k] = (64 - 3 d) >>> 7`` with ``d = phase[k+1] - phase[k-1]`` as a signed
+       16-bit wrap and indices modulo 12. This is ``-d 6 * 256 / 65,536`` rounded
+       half up, in 1/256 symbol, and lies within +-768.
+
+The phase and amplitude registers are shift registers. Bins enter at the top in
+order, the group delay pass rotates the phases once around while filling the
+group delays, and the mean pass rotates the levels once around while subtracting
+the mean.
+
+Micro-reflection
+----------------
+
+``w[p]`` is read once and held. Each delay is visited in the order -1, +1, -2, +2
+and so on up to +-23. A delay is skipped when neither ``w[p + d]`` (0 to 23) nor
+``b[d]`` (``d`` from 1 to 8) exists. For every other delay::
+
+   acc = -(w[p+d] * 2^15) + 2^14 + b[d] * w[p]      complex, 37 bits
+   c   = sat18(acc >>> 15)                          per component
+   q   = c_re^2 + c_im^2                            36 bits
+
+where a missing ``w[p + d]`` or ``b[d]`` counts as 0 and ``sat18`` limits to
+-131,072 to 131,071. The delay with the largest
+``q`` wins, and the first one visited keeps a tie, which gives the smallest
+``|d|`` and then the negative delay. The register starts at ``q = 0`` with delay
+0, so a snapshot without any echo reports delay 0.
+
+All products run on one 18 x 18 bit Booth multiplier in three stages: the Booth
+tree, the carry-propagate adder, and the accumulation into the real part, the
+imaginary part or ``q``. A delay takes four products and the two squares, 13
+cycles in all, because the squares wait for their accumulators.
+
+When the search ends, the winner's ``c`` is formed again and goes to the CORDIC,
+followed 16 cycles later by ``w[p]``, both multiplied by 8 to use the CORDIC's
+range::
+
+   mr = sat16((L(K |8 c|) - L(K |8 w[p]|) + 32) >> 6)
+
+which is ``10 log10(|c|^2 / |w[p]|^2)`` in 1/256 dB. The echo field is the
+winner's delay as a 6-bit signed number. Two cases need a defined value.
+
+* When ``w[p] = 0``, ``mr`` is +32,767 and the delay is that of the largest
+  ``|w[p + d]|``, found as usual.
+* When there is no echo at all, ``c = 0`` reads as magnitude 1, so ``mr`` is
+  about -124.75 dB for ``|w[p]| = 1.0`` and lower for larger main taps. The delay
+  is 0.
+
+The saturation of ``c`` to 18 bits matters only for an echo larger than 4.0 in
+tap units, where ``mr`` is already above +12 dB for a unit main tap.
+
+Accuracy
+--------
+
+The table compares the model with floating point (``reference_response`` in the
+model, double precision), as ``$PYTHON_EXE tests/unit/resp/accuracy.py`` prints it. Errors are
+in the LSB of each field: 1/256 dB for amplitude and ``mr``, 1/256 symbol for
+group delay and 1/65,536 turn for phase. The echo channels are equalized with the
+truncated inverse in ``w``, with the exact inverse in ``b``, or split between
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Channel
+     - amp
+     - gd
+     - phase
+     - mr
+     - mr (dB)
+     - delay
+   * - flat, ``p`` = 6
+     - 0
+     - 0
+     - 0
+     - -
+     - -124.75
+     - 0
+   * - ``1 + 0.1 z^-2``, ``w`` only
+     - 0.15
+     - 0.39
+     - 0.51
+     - 0.14
+     - -20.00
+     - +2
+   * - ``1 + 0.1 z^-2``, ``b`` only
+     - 0.11
+     - 0.39
+     - 0.57
+     - 0.14
+     - -20.00
+     - +2
+   * - ``1 + 0.1 z^-2``, split
+     - 0.07
+     - 0.40
+     - 0.56
+     - 0.46
+     - -20.00
+     - +2
+   * - two echoes, ``w`` only
+     - 0.94
+     - 0.41
+     - 1.75
+     - 0.38
+     - -13.98
+     - +3
+   * - two echoes, ``b`` only
+     - 1.00
+     - 0.47
+     - 1.27
+     - 0.38
+     - -13.98
+     - +3
+   * - two echoes, ``b`` only, ``w[p]`` = 0.5 at 30 deg
+     - 0.81
+     - 0.47
+     - 1.55
+     - 0.38
+     - -13.98
+     - +3
+   * - 500 random snapshots, peak
+     - 1.32
+     - 0.59
+     - 4.57
+     - 4.63
+     -
+     -
+   * - 500 random snapshots, RMS
+     - 0.43
+     - 0.29
+     - 1.00
+     - 1.07
+     -
+     -
+
+The two-echo channel is ``1 + 0.2 exp(j) z^-3 - 0.05 z^-7``. The random snapshots
+have a main tap of gain 0.5 to 1.5 at any angle and Gaussian taps elsewhere with
+a standard deviation of 0.003 to 0.03. The largest errors come from bins near a
+notch, where ``|W|`` is small, and from weak echoes, where the integer rounding
+of ``c`` dominates. In one snapshot of the 500 two echoes lay so close that the
+rounding of ``c`` changed the winning delay.
+
+Verification
+------------
+
+``tests/unit/resp/run.sh`` first compares every constant table written in the
+RTL (segments, arctangents, shear coefficients) with the model's, because an
+entry off by one unit would show in the rounded results only now and then. It
+then lints the unit with Verilator, builds the testbench ``tb_resp`` into
+``build/resp/unit`` and runs it in well under a minute.
+``gen_vectors.py`` writes the vectors with the model: the flat channels, the
+``1 + 0.1 z^-2`` channel in its three equalizations at ``p`` = 6, 0 and 15, an
+all-zero snapshot, and 40 random snapshots (typical taps, full-range taps, and
+``w[p] = 0``). The bench clocks the unit through a model of the root clock gate,
+lets ``rec`` take each result after a random delay, and checks every output bit,
+that results hold while valid, the one-cycle ``snap_ready``, and three schedule
+rules inside the unit: the CORDIC is never loaded while busy, every bin level
+arrives before the mean pass, and the search ends after the last pass. It prints
+``PASS uqa_resp`` and exits with a non-zero status on any mismatch.
+
+``tests/unit/resp/synth.sh`` runs the generic synthesis and a sky130 mapping with
+the slow-corner library, keeping the hierarchy so that each unit is counted.
+
+Size and timing
+---------------
+
+Mapped with area-oriented ABC, Kogge-Stone adders and the slow-corner library,
+the unit has about 12,100 cells, of which 2,900 are flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Part
+     - Cells
+     - Flops
+     - Main content
+   * - Snapshot, results, control
+     - 3,940
+     - 1,890
+     - 1,177-bit snapshot, 598 result bits, 32-way read multiplexer (about 800
+       cells)
+   * - Lane
+     - 2,950
+     - 400
+     - three 19 x 12 bit shears with carry-save stage registers
+   * - Echo search
+     - 2,660
+     - 320
+     - 18 x 18 bit multiplier, accumulators, largest-echo register
+   * - Log unit
+     - 1,480
+     - 210
+     - segment table, 14 x 10 bit interpolation
+   * - CORDIC
+     - 1,080
+     - 80
+     - two 26-bit and one 20-bit adder with shifters
+
+Every stage holds at most one carry-propagate adder of up to 37 bits, or a Booth
+tree. The longest paths are the CORDIC iteration (shifter, 26-bit adder, load
+multiplexer) and the echo accumulation (target selection, 37-bit adder). A quick
+timing check of the mapped netlist at the slow corner, with fan-out buffering and
+no placement, found them 0.4 ns short of 12.5 ns before sizing and met after it,
+with under 0.2 ns to spare. The area-oriented mapping turns much of each
+Kogge-Stone adder back into short ripple segments, which is where the time goes.

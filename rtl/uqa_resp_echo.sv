@@ -1,0 +1,305 @@
+// Micro-reflection search. For each delay d with a tap on either side, in the
+// order -1, +1, -2, +2 up to +-23, it forms c = round(b[d] w[p] / 2^15) - w[p + d]
+// saturated to 18 bits on one 18 x 18 bit multiplier (four products, then the two
+// squares), and keeps the first delay with the largest |c|^2. The winner's c is
+// then formed again for the CORDIC, followed 16 cycles later by w[p].
+module uqa_resp_echo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [4:0]  main_tap,
+  input  logic [35:0] tap,
+  output logic [4:0]  read_index,
+  output logic        read_zero,
+  output logic [5:0]  echo,
+  output logic [17:0] term_re,
+  output logic [17:0] term_im,
+  output logic [35:0] point,
+  output logic        point_zero,
+  output logic        load_term,
+  output logic        load_point
+);
+
+  localparam int WIDTH = 37;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    POINT,
+    SCAN,
+    REDO,
+    PAUSE
+  } state_t;
+
+  state_t            state;
+  logic [3:0]        phase;
+  logic signed [5:0] delay;
+
+  // Candidate delay
+  logic [4:0]        size;
+  logic              negative;
+  logic signed [6:0] w_index;
+  logic              w_present;
+  logic              b_present;
+  logic              candidate;
+  logic              last;
+  logic signed [5:0] next_delay;
+
+  assign negative   = delay[5];
+  assign size       = negative ? 5'(-delay) : 5'(delay);
+  assign w_index    = $signed({2'b00, main_tap}) + 7'(delay);
+  assign w_present  = (delay != 6'sd0) && (w_index >= 7'sd0) && (w_index <= 7'sd23);
+  assign b_present  = !negative && (size != 5'd0) && (size <= 5'd8);
+  assign candidate  = w_present || b_present;
+  assign last       = delay == 6'sd23;
+  assign next_delay = negative ? -delay : -(delay + 6'sd1);
+
+  always_comb begin
+    read_index = 5'(w_index);
+    read_zero  = !w_present;
+    if (state == POINT) begin
+      read_index = main_tap;
+      read_zero  = 1'b0;
+    end else if (phase != 4'd0) begin
+      read_index = 5'd23 + size;
+      read_zero  = !b_present;
+    end
+  end
+
+  // Sequencer. Read data arrive two cycles after the index, and a product
+  // reaches its accumulator three cycles after issue, so a delay runs through
+  // 13 phases. Phase 0 reads w[p + d] and phases 1 to 4 read b[d]. Phase 2
+  // starts both accumulators from w[p + d], phases 3 to 6 issue the four
+  // products, 7 and 9 the squares, and phase 12 compares.
+  logic             scan_step;
+  logic             redo_step;
+  logic             compare;
+  logic [35:0]      square;
+  logic [35:0]      best;
+  logic             better;
+
+  assign scan_step = (state == SCAN) && candidate;
+  assign redo_step = state == REDO;
+  assign compare   = (state == SCAN) && (phase == 4'd12);
+  assign better    = compare && (square > best);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      phase <= '0;
+      delay <= '0;
+    end else begin
+      case (state)
+        POINT: begin
+          phase <= phase + 4'd1;
+          if (phase == 4'd2) begin
+            state <= SCAN;
+            phase <= '0;
+            delay <= -6'sd1;
+          end
+        end
+        SCAN: begin
+          if (!candidate || phase == 4'd12) begin
+            phase <= '0;
+            delay <= next_delay;
+            if (last) begin
+              state <= REDO;
+              delay <= better ? delay : echo;
+            end
+          end else begin
+            phase <= phase + 4'd1;
+          end
+        end
+        REDO: begin
+          phase <= phase + 4'd1;
+          if (phase == 4'd9) begin
+            state <= PAUSE;
+            phase <= '0;
+          end
+        end
+        PAUSE: begin
+          phase <= phase + 4'd1;
+          if (phase == 4'd15) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          phase <= '0;
+          if (start) begin
+            state <= POINT;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign load_term  = redo_step && (phase == 4'd9);
+  assign load_point = (state == PAUSE) && (phase == 4'd15);
+
+  // Main tap
+  logic signed [17:0] point_re;
+  logic signed [17:0] point_im;
+  logic               point_take;
+
+  assign point_take = (state == POINT) && (phase == 4'd2);
+
+  always_ff @(posedge clk) begin
+    if (point_take) begin
+      point <= tap;
+    end
+  end
+
+  assign point_re   = point[35:18];
+  assign point_im   = point[17:0];
+  assign point_zero = point == 36'd0;
+
+  // Multiplier issue
+  logic signed [36:0] acc_re;
+  logic signed [36:0] acc_im;
+  logic signed [17:0] tap_re;
+  logic signed [17:0] tap_im;
+  logic               issue;
+  logic signed [17:0] factor_a;
+  logic signed [17:0] factor_b;
+  logic               minus;
+  logic [1:0]         target;
+  logic               fresh;
+
+  assign tap_re = tap[35:18];
+  assign tap_im = tap[17:0];
+  assign issue  = (scan_step && ((phase >= 4'd3 && phase <= 4'd7) || phase == 4'd9)) || (redo_step && phase >= 4'd3 && phase <= 4'd6);
+
+  function automatic logic [17:0] saturate(input logic signed [21:0] high);
+    if (high > 22'sd131071) begin
+      return 18'h1ffff;
+    end
+    if (high < -22'sd131072) begin
+      return 18'h20000;
+    end
+    return high[17:0];
+  endfunction
+
+  assign term_re = saturate(acc_re[36:15]);
+  assign term_im = saturate(acc_im[36:15]);
+
+  always_comb begin
+    factor_a = tap_re;
+    factor_b = point_re;
+    minus    = 1'b0;
+    target   = 2'd0;
+    fresh    = 1'b0;
+    case (phase)
+      4'd4: begin
+        factor_a = tap_im;
+        factor_b = point_im;
+        minus    = 1'b1;
+      end
+      4'd5: begin
+        factor_b = point_im;
+        target   = 2'd1;
+      end
+      4'd6: begin
+        factor_a = tap_im;
+        target   = 2'd1;
+      end
+      4'd7: begin
+        factor_a = term_re;
+        factor_b = term_re;
+        target   = 2'd2;
+        fresh    = 1'b1;
+      end
+      4'd9: begin
+        factor_a = term_im;
+        factor_b = term_im;
+        target   = 2'd2;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  logic [WIDTH-1:0] product_sum;
+  logic [WIDTH-1:0] product_carry;
+
+  uqa_resp_booth #(
+    .A_WIDTH  (18),
+    .B_WIDTH  (18),
+    .WIDTH    (WIDTH),
+    .EXTRA    (1),
+    .CONSTANT ('0)
+  ) u_product (
+    .a      (factor_a),
+    .b      (factor_b),
+    .negate (minus),
+    .extra  ('0),
+    .sum    (product_sum),
+    .carry  (product_carry)
+  );
+
+  // Product, then accumulate into a one-hot target
+  logic [3:0]       m_target;
+  logic [3:0]       p_target;
+  logic [WIDTH-1:0] m_sum;
+  logic [WIDTH-1:0] m_carry;
+  logic [WIDTH-1:0] product;
+  logic [WIDTH-1:0] base;
+  logic [WIDTH-1:0] result;
+  logic             to_re;
+  logic             to_im;
+  logic             to_square;
+  logic             add_square;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_target <= '0;
+      p_target <= '0;
+    end else begin
+      m_target <= {issue && (target == 2'd2) && !fresh, issue && (target == 2'd2), issue && (target == 2'd1), issue && (target == 2'd0)};
+      p_target <= m_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      m_sum   <= product_sum;
+      m_carry <= product_carry;
+    end
+    if (m_target[2:0] != 3'd0) begin
+      product <= m_sum + m_carry;
+    end
+  end
+
+  assign to_re      = p_target[0];
+  assign to_im      = p_target[1];
+  assign to_square  = p_target[2];
+  assign add_square = p_target[3];
+  assign base       = (WIDTH'(acc_re) & {WIDTH{to_re}}) | (WIDTH'(acc_im) & {WIDTH{to_im}}) | (WIDTH'(square) & {WIDTH{add_square}});
+  assign result     = base + product;
+
+  always_ff @(posedge clk) begin
+    if ((scan_step || redo_step) && phase == 4'd2) begin
+      acc_re <= 37'($signed({-19'(tap_re), 15'h4000}));
+      acc_im <= 37'($signed({-19'(tap_im), 15'h4000}));
+    end
+    if (to_re) begin
+      acc_re <= result[36:0];
+    end
+    if (to_im) begin
+      acc_im <= result[36:0];
+    end
+    if (to_square) begin
+      square <= result[35:0];
+    end
+  end
+
+  // Largest echo
+  always_ff @(posedge clk) begin
+    if (point_take) begin
+      best <= '0;
+      echo <= '0;
+    end else if (better) begin
+      best <= square;
+      echo <= delay;
+    end
+  end
+
+endmodule

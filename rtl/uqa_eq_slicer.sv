@@ -1,0 +1,165 @@
+// Decision loop, error quantizer and error energy of the equalizer
+//
+// The loop runs from the decision register through the b[1] term (added to
+// the other feedback terms), the output rounding and the slicer back to the
+// decision register, three register stages in all. The error of the new
+// decision is quantized to a sign and exponent per axis a slot later, and its
+// clipped square is summed for MER.
+module uqa_eq_slicer (
+  input  logic               clk,
+  input  logic               feedback_load,
+  input  logic               output_load,
+  input  logic               decide_load,
+  input  logic               error_load,
+  input  logic               square_load,
+  input  logic               energy_load,
+  input  logic               energy_clear,
+  input  logic signed [34:0] acc_real,
+  input  logic signed [34:0] acc_imag,
+  input  logic signed [25:0] feedback_real,
+  input  logic signed [25:0] feedback_imag,
+  input  logic [35:0]        first_tap,
+  input  logic               first_valid,
+  input  logic               training,
+  input  logic [1:0]         preamble,
+  input  logic [1:0]         mod,
+  output logic [7:0]         decision,
+  output logic [9:0]         error,
+  output logic [31:0]        energy
+);
+
+  logic signed [26:0] feedback_real_q;
+  logic signed [26:0] feedback_imag_q;
+  logic signed [15:0] y_real_q;
+  logic signed [15:0] y_imag_q;
+  logic signed [16:0] error_real_q;
+  logic signed [16:0] error_imag_q;
+  logic [7:0]         clip_real_q;
+  logic [7:0]         clip_imag_q;
+  logic [16:0]        square_q;
+
+  logic signed [22:0] first_real;
+  logic signed [22:0] first_imag;
+  logic signed [3:0]  next_real;
+  logic signed [3:0]  next_imag;
+  logic [16:0]        magnitude_real;
+  logic [16:0]        magnitude_imag;
+  logic [32:0]        energy_sum;
+
+  function automatic logic signed [15:0] round_output(logic signed [35:0] total);
+    logic signed [20:0] scaled;
+    scaled = total[35:15];
+    if (scaled > 21'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (scaled < -21'sd32768) begin
+      return 16'sh8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  function automatic logic signed [3:0] slice(logic signed [15:0] y, logic [1:0] modulation);
+    logic signed [7:0] level;
+    level = y[15:8];
+    case (modulation)
+      2'd0: return y[15] ? -4'sd4 : 4'sd4;
+      2'd1: begin
+        if (y >= 16'sd512) begin
+          return 4'sd6;
+        end
+        if (!y[15]) begin
+          return 4'sd2;
+        end
+        if (y >= -16'sd512) begin
+          return -4'sd2;
+        end
+        return -4'sd6;
+      end
+      default: begin
+        if (level >= 8'sd3) begin
+          return 4'sd7;
+        end
+        if (level <= -8'sd4) begin
+          return -4'sd7;
+        end
+        return {level[2:0], 1'b1};
+      end
+    endcase
+  endfunction
+
+  function automatic logic [4:0] quantize(logic signed [16:0] value, logic [16:0] magnitude);
+    logic [2:0] exponent;
+    exponent = 3'd0;
+    for (int position = 1; position < 7; position++) begin
+      if (magnitude[position]) begin
+        exponent = 3'(position);
+      end
+    end
+    if (magnitude[16:7] != '0) begin
+      exponent = 3'd7;
+    end
+    return {value == 17'sd0, value[16], exponent};
+  endfunction
+
+  // b[1] times the last decision, added to the other feedback terms
+  uqa_eq_feedback_term u_first (
+    .tap          (first_valid ? first_tap : '0),
+    .symbol       (decision),
+    .product_real (first_real),
+    .product_imag (first_imag)
+  );
+
+  always_ff @(posedge clk) begin
+    if (feedback_load) begin
+      feedback_real_q <= feedback_real + first_real;
+      feedback_imag_q <= feedback_imag + first_imag;
+    end
+  end
+
+  // output, rounded and saturated
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      y_real_q <= round_output(acc_real - (36'(feedback_real_q) <<< 7));
+      y_imag_q <= round_output(acc_imag - (36'(feedback_imag_q) <<< 7));
+    end
+  end
+
+  // decision and error
+  assign next_real = training ? (preamble[0] ? -4'sd4 : 4'sd4) : slice(y_real_q, mod);
+  assign next_imag = training ? (preamble[1] ? -4'sd4 : 4'sd4) : slice(y_imag_q, mod);
+
+  always_ff @(posedge clk) begin
+    if (decide_load) begin
+      decision <= {next_real, next_imag};
+      error_real_q <= (17'(next_real) <<< 7) - y_real_q;
+      error_imag_q <= (17'(next_imag) <<< 7) - y_imag_q;
+    end
+  end
+
+  // quantized error for the tap update
+  assign magnitude_real = error_real_q[16] ? -error_real_q : error_real_q;
+  assign magnitude_imag = error_imag_q[16] ? -error_imag_q : error_imag_q;
+
+  always_ff @(posedge clk) begin
+    if (error_load) begin
+      error <= {quantize(error_real_q, magnitude_real), quantize(error_imag_q, magnitude_imag)};
+      clip_real_q <= (magnitude_real[16:8] != '0) ? 8'd255 : magnitude_real[7:0];
+      clip_imag_q <= (magnitude_imag[16:8] != '0) ? 8'd255 : magnitude_imag[7:0];
+    end
+  end
+
+  // error energy, saturating
+  assign energy_sum = energy + square_q;
+
+  always_ff @(posedge clk) begin
+    if (square_load) begin
+      square_q <= clip_real_q * clip_real_q + clip_imag_q * clip_imag_q;
+    end
+    if (energy_clear) begin
+      energy <= '0;
+    end else if (energy_load) begin
+      energy <= energy_sum[32] ? '1 : energy_sum[31:0];
+    end
+  end
+
+endmodule

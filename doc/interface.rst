@@ -184,7 +184,7 @@ take no buffer space.
 Ping-pong length rule
 ~~~~~~~~~~~~~~~~~~~~~
 
-The equalizer holds a half for two passes, ``2 (N + p) S`` core cycles for a burst
+The equalizer holds a half for two passes, ``2 N S + 3`` core cycles for a burst
 of ``N`` symbols (about 0.15 us a symbol at four lanes), while capture fills the
 other half at 0.195 us a symbol. A burst is lost when it starts while both halves
 are held. With back-to-back bursts this happens when a burst is shorter than

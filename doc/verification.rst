@@ -1,0 +1,321 @@
+Sphalerite-UQA verification
+===========================
+
+The top-level testbench ``uqa_tb`` (``tb/uqa_tb.sv``) checks the block ``uqa``
+through its ports alone, against the specification (:doc:`specification`) and
+the interface (:doc:`interface`). It never looks inside the design and needs no
+knowledge of its units. Each run plays vectors that ``tests/gen_cases.py``
+generates with the system model ``model/uqa.py``. The system model folds bursts
+into records and keeps the registers and counters. It takes the equalizer
+results from the equalizer model (``run_burst``) and the response from the
+response model (``run_response``), so every record word is compared bit for bit.
+
+Testbench
+---------
+
+The bench drives the three clocks from unrelated start offsets: ``clk`` at the
+period given by ``+period_ns`` (12.5 ns), ``rx_clk`` at 24.414 ns and ``reg_clk``
+at 40 ns. ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0. Every run starts
+with all three resets asserted for 300 ns.
+
+Four processes play a run:
+
+* The receiver process presents the symbol stream on ``rx_*``, one symbol every
+  eighth ``rx_clk`` cycle at the full rate of 5.12 Msym/s. Each symbol can carry
+  extra idle cycles. It numbers the minislots and keeps the count of symbols
+  presented, which is the time base of the run.
+* The allocation process offers each allocation once a given number of symbols has
+  been presented, or when the command list releases it, and holds ``alloc_valid``
+  until the entry is taken.
+* The register host performs one access at a time with the four-phase request.
+  Between accesses the address, data and ``reg_we`` are random.
+* The control process plays the command list: register accesses and their
+  expected values, waits on the time base, resets, and the derived checks below.
+
+A run with several phases stops the symbol stream between them, with
+``rx_valid`` low, until the control process has made the checks of the phase
+before. Without that pause the next phase's allocations would be counted before
+the checks of the previous one read the counters.
+
+While ``rx_valid`` is low the receiver inputs are random, and so is
+``rx_minislot`` on symbols that start no minislot, so that a design that samples
+them out of turn fails.
+
+Monitors check the port rules of the interface in every cycle: ``alloc_ready`` is
+low while ``rst_n`` is asserted, ``reg_ack`` and ``reg_irq`` are low while
+``reg_rst_n`` is asserted, ``reg_ack`` comes only for a pending request, lasts
+exactly one cycle and is never given while ``rst_n`` is asserted, and
+``reg_rdata`` is 0 at the answer to a write. An access unanswered after 64
+``reg_clk`` cycles outside a core reset counts as a hung host. A watchdog in
+every run, set from the length of its stream, ends a run that hangs.
+
+A run passes when its last line is ``BENCH PASS``. Every mismatch prints an
+``ERROR`` line with the step of the command list, and the run then ends with
+``BENCH FAIL``. The listing in ``build/bench/cases/NAME.lst`` explains each step.
+
+Stimulus
+--------
+
+A minislot is 16 symbols. A burst of a watched modem starts with the preamble of
+its profile, read from the same superstring that the run writes into the preamble
+store, and continues with random payload of the profile's modulation on the
+common amplitude grid. It passes through the modem's channel, gets a gain of 0.9
+to 1.1, a carrier phase of at most 0.3 rad and white Gaussian noise at 30 dB below
+the mean symbol energy, and is rounded to 12 bits. Symbols of unwatched modems
+fill the gaps. The phase is kept small because the block has no carrier recovery.
+The main tap starts at 1.0 and moves about 0.005 a symbol during training, so a
+64-QAM burst with a phase error near 1 rad does not converge within a 64-symbol
+preamble and its MER says nothing about the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 14 16 34
+
+   * - IUC
+     - ``PRE_OFFSET``
+     - ``PRE_LENGTH``
+     - ``MOD``
+     - Shifts (train, track)
+     - Use
+   * - 1
+     - 1,000
+     - 32
+     - QPSK
+     - 9, 11
+     - short burst (N = P)
+   * - 2
+     - 1,000
+     - 31
+     - QPSK
+     - 9, 11
+     - boundary burst (N = P + 1)
+   * - 5
+     - 0
+     - 32
+     - QPSK
+     - 9, 11
+     - QPSK payload
+   * - 6
+     - 100
+     - 64
+     - 16-QAM
+     - 9, 11
+     - 16-QAM payload
+   * - 9
+     - 300
+     - 64
+     - 64-QAM (2)
+     - 9, 12
+     - 64-QAM payload
+   * - 10
+     - 4,050
+     - 96
+     - 64-QAM (3)
+     - 9, 12
+     - preamble wrapping at 4,096
+   * - 11
+     - 600
+     - 16
+     - QPSK
+     - 9, 11
+     - short bursts (32 and 64 symbols)
+
+The channels are flat, ``1 + 0.1 z^-2`` (the echo of the design review), a
+precursor channel ``(0.08 - 0.03j) z + 1 + 0.05j z^-3``, ``1 + 0.12j z^-1`` and
+``1 - 0.08 z^-4 + (0.05 + 0.03j) z^-7``.
+
+Outcomes decided by construction
+--------------------------------
+
+The model follows the order of events and not their timing, so every run is built
+so that the order is certain for any implementation that meets the
+specification. The bounds used come from the equalizer's schedule: from the
+descriptor's arrival it holds a half for at least ``2 N S + 3`` core cycles with
+``S`` = 5, and it issues its update within ``(2 N + p) 6 + 3`` cycles plus 3 us of
+overhead. The generator asserts each margin.
+
+* A reset "with both halves busy" is asserted 32 symbols (6.25 us) into the second
+  of two back-to-back 128-symbol bursts. The equalizer then holds the first half
+  for at least 16 us, and capture is filling the other.
+* A register request "pending at the reset" is raised 2 ns after a ``reg_clk`` edge
+  and the reset follows 3 ns later, so the port samples the request only after the
+  reset has asserted. The outcome is then fixed: across a core reset the access is
+  performed once after it, and across a register-domain reset it is withdrawn. For
+  the in-flight case the reset waits two edges more, and the answer must be
+  discarded.
+* Host writes that must land before or after an update are placed in the middle of
+  the equalizer's hold time of the burst.
+* Where the order is truly free, the run checks an invariant or accepts each
+  allowed outcome (listed with the runs).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 34 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Seven back-to-back bursts of 576 to 1,024 symbols at 5.12 Msym/s, four modems
+       (one in each record SRAM) with QPSK, 16-QAM and 64-QAM payload on echo
+       channels, each burst at least 0.81 of the one before, minislot numbers
+       wrapping at 2^32, two unwatched allocations per burst
+     - Every record word and counter against the model, no overrun. Prints
+       ``FIGURE eq_msym_s`` from ``EQ_DECISIONS`` and ``EQ_CYCLES`` after the first
+       (1,024-symbol) burst and ``FIGURE capture_overruns``
+     - Data flow, ping-pong length rule, sizing, R4, C2
+   * - ``idle``
+     - Eight armed entries and a disabled one, 60 allocations of unwatched SIDs, of
+       a watched SID with its IUC masked, of the disabled entry and of length 0
+     - Only ``CNT_ALLOC`` moves, no record, interrupt or unit activity
+     - Matching rules, idle definition
+   * - ``reset_core``
+     - Two core resets with both halves busy: 1 us with a read of ``CTRL`` pending
+       and an allocation held through it, then one core cycle (12.5 ns) with a write
+       pending. The watch list is programmed again with the same SIDs.
+     - The read returns the reset value and the write lands after the reset. Every
+       register at its reset value, records fresh, ``CNT_ALLOC`` 1 from the held
+       allocation. The following bursts alone make up the records.
+     - Resets, R1, R2, C3, C4
+   * - ``reset_rx``
+     - Two receiver resets with both halves busy and two windows queued: 1 us with a
+       read pending, then one ``rx_clk`` cycle with a write pending. An allocation in
+       the first core cycle after the first release, a register request in the first
+       ``reg_clk`` cycle.
+     - The first burst, held by the equalizer, completes. The burst in capture and
+       the two windows count three ``CNT_RESET_DROP`` per reset. Later bursts
+       correct, the register port unaffected.
+     - Resets, R1, C3
+   * - ``reset_reg``
+     - Two register-domain resets: 1 us with a read inside the block, then one
+       ``reg_clk`` cycle with a write of ``IRQ_ENABLE`` raised just before it
+     - Both withdrawn, no stale answer to the request raised in the first cycle after
+       the release, the write not performed, traffic and ``reg_irq`` unaffected
+     - Resets, R2
+   * - ``same_modem``
+     - 41 pairs of 32-symbol bursts of one modem. The second of each pair is slowed
+       so that its equalizer update follows the first one's by 560 to 1,200 cycles
+       in 16-cycle steps.
+     - ``CNT_BYPASS`` above 0, the record after 82 bursts against the model
+     - Record update, R12
+   * - ``long_short_long``
+     - Bursts of 1,024, 256 and 640 symbols back to back, then 256
+     - Exactly one overrun (the third burst), ``OVERRUN`` raised and ``reg_irq`` high,
+       the fourth burst correct, W1C clears the interrupt
+     - Ping-pong length rule, R4
+   * - ``errors``
+     - Zero-length grants, a burst of ``N = P`` and one of ``N = P + 1``, a late window
+       followed by one due at the same symbol, a window starting inside a burst, a
+       1,120-symbol grant, 24 late grants while no minislot starts
+     - ``CNT_ZERO``, ``CNT_SHORT``, ``CNT_LATE``, ``CNT_LONG`` and interrupts. Each record
+       holds only its own modem's bursts. The window queue stops taking allocations
+       after 16 to 20 and loses none.
+     - Allocation port, capture rules, R3, R8
+   * - ``reassign``
+     - One 64-symbol burst for each of 20 entries spread over the list, all 20
+       windows offered at once, SIDs shared by a disabled and an enabled entry, by
+       two enabled entries and by two entries with different IUC masks. Then entry 3
+       written from SID A to B to C while one burst of A is equalized, one is
+       captured and a third window waits, allocations of A and B, two bursts of C.
+     - Each burst in the record of the lowest enabled entry whose mask holds its IUC,
+       no other record touched, no window lost from the full queue. Six stale updates
+       counted, the record fresh at once and then holding only C's bursts, the other
+       entry's record unaffected.
+     - Matching rules, fresh records, SID check, R9, C4, C5
+   * - ``regport``
+     - Reads of every register, a distinct value written to every profile and
+       watch-list register and read back, field and clamp writes, writes to
+       read-only and unmapped addresses, profile, main tap and preamble writes while a
+       burst is equalized, record writes before an update and reads during it, an IUC mask
+       written while allocations of its SID are matched, W1C and RC accesses
+     - Reset values, stored fields, ignored writes, ``CAPTURE`` contents, the
+       outcomes of the interface's table of conflicts
+     - Register map, where requests meet
+   * - ``channels``
+     - 320-symbol bursts of QPSK, 16-QAM and 64-QAM on ``1 + 0.1 z^-2`` and on the
+       precursor channel, a flat channel at main tap 6, then a flat channel and an
+       echo at main tap 8
+     - Records bit-exact, MER of every burst above 27 dB, group delay of the flat
+       channels within 1/8 symbol in all 12 bins
+     - Equalizer, response, R5, C1, C2
+
+MER floor and flat group delay
+------------------------------
+
+The noise is 30 dB below the mean symbol energy. The slicer error of a converged
+equalizer holds that noise, the LMS excess error and the rounding of the input and
+output, which is near 70 dB down and does not count. We allow the excess error to
+be as large as the noise itself, which gives the floor of 30 - 3 = 27 dB. The
+errors are clipped at 255 per axis before they are squared, which can only raise
+the MER. MER is formed as the interface gives it, from ``LAST_ENERGY``, the
+payload count in ``LAST_INFO`` and the modulation's mean energy.
+
+A flat channel has zero group delay at any main tap. The faults of design-review
+case R5 read 3 symbols (neighbouring bins turned by 180 degrees) or 4 symbols, so
+a limit of 1/8 symbol (32/256) separates them from the tap noise of a converged
+equalizer, which stays below 1/25 symbol.
+
+The figure ``eq_msym_s`` is ``EQ_DECISIONS / (EQ_CYCLES x 12.5 ns)`` after the
+1,024-symbol burst, in Msym/s. The bench also checks that ``EQ_CYCLES`` equals
+``2 N S - S + 1`` for ``S`` of 5 or 6.
+
+Decisions where the specification is silent
+-------------------------------------------
+
+* Reserved bits of the read-write registers read 0 (``CTRL`` keeps [12:8] and [0],
+  ``PROFILE_A`` [21:0], ``PROFILE_B`` [11:8], [7:4] and [1:0], ``WATCH_SID`` [31]
+  and [13:0], ``WATCH_IUC`` [15:0], the interrupt registers [6:0]).
+* ``CNT_BURSTS`` counts every equalizer update issued, including those that ``rec``
+  later drops as stale. ``CNT_MATCH`` does not count zero-length allocations.
+* ``RECORD`` is set by every update folded into a record. The bench reads it only
+  where at least one update has landed since it was last cleared.
+* The SID check compares the 14-bit SID alone, not the entry's enable.
+* The burst in capture when ``rst_n`` asserts is not counted, because the core's
+  counters are in reset while capture drops it. ``CNT_RESET_DROP`` reads 0 after a
+  core reset.
+* A window that reaches capture while a late window is dropped is compared at the
+  same symbol, and so is every further late window. 24 late windows queued while no
+  minislot starts are all dropped at the next one.
+* The window queue holds 16 entries, and up to four more allocations may be inside
+  the input and match pipeline, so ``alloc_ready`` must drop after 16 to 20
+  allocations are taken.
+
+Outcomes left open
+------------------
+
+* An allocation taken in the first core cycle after an ``rx_rst_n`` release can
+  meet the core's clear of the window crossing, which lasts until the core sees the
+  receiver's reset level fall. ``reset_rx`` accepts either outcome: the burst
+  captured and folded, or one more ``CNT_RESET_DROP``. It decides which from the
+  record's ``SUMMARY`` and checks every other word against that branch.
+* In the ``regport`` IUC mask case each allocation can match either entry. The run
+  checks the sums of ``BURSTS`` and ``RESPONSES`` over both records and
+  ``CNT_MATCH``, not the contents of either record.
+* Host reads during an update must return the word before or after the update.
+* ``CNT_BYPASS`` is checked only in ``same_modem`` (above 0), because its value
+  depends on the response latency. An equalizer update meets the previous response
+  update of its modem in ``rec`` only when the two issue within about 30 cycles of
+  each other (measured on the current design by sweeping the spacing in 6-cycle
+  steps). The 16-cycle steps of ``same_modem`` therefore hit it at least once for
+  any response latency from 560 to 1,200 cycles, which holds the 757 to 853 cycles
+  of a snapshot given in :doc:`response`, but not outside that range.
+
+Not checked
+-----------
+
+* A host write to a counter in the same cycle as an event, and to ``IRQ_STATUS`` in
+  the same cycle as an event on the same bit, cannot be placed in one cycle from the
+  ports. They are not checked.
+* The results of a burst whose preamble word is written while it is equalized are
+  undefined. ``regport`` rewrites the word with its own value, which keeps them
+  defined, so a design that read a torn word would pass.
+* A write that has already reached the core when ``reg_rst_n`` asserts must
+  complete, but the port cannot tell when it has. ``reset_reg`` checks only the
+  write that is withdrawn before it was sampled.
+* Scan mode (``test_mode`` = 1) and ``scan_out`` are not exercised, so a fault in
+  the ``test_mode`` bypass of a reset synchronizer or a clock gate is not seen by
+  this testbench.

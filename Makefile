@@ -16,7 +16,7 @@ help:
 
 # Function checks on the RTL
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 test: function
 

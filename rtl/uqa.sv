@@ -77,7 +77,7 @@ module uqa #(
   logic rx_clear_from_core;
   logic reg_clear_from_core;
 
-  // HOLD covers three periods of the slowest partner plus two of our own
+  // HOLD, in own cycles, covers three periods of the slowest partner plus two
   uqa_reset_hold #(.PARTNERS(2), .HOLD(16)) u_core_reset (
     .clk         (clk),
     .rst_n       (rst_n),

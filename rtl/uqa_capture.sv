@@ -148,17 +148,14 @@ module uqa_capture (
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      busy <= 1'b0;
       full <= 2'b00;
       last_half <= 1'b1;
     end else if (clear) begin
       active <= 1'b0;
-      busy <= 1'b0;
       full <= 2'b00;
       last_half <= 1'b1;
     end else begin
       active <= still_active || start_burst;
-      busy <= still_active || start_burst;
       full[0] <= (full[0] && !done_seen[0]) || (ends && !half);
       full[1] <= (full[1] && !done_seen[1]) || (ends && half);
       if (start_burst) begin
@@ -178,6 +175,7 @@ module uqa_capture (
   end
 
   // handover
+  assign busy = active;
   assign desc_valid = ends;
   assign desc_data = {modem, sid, iuc, count, half};
 

@@ -1,0 +1,60 @@
+# Sphalerite-UQA
+
+Sphalerite-UQA is the upstream SC-QAM modem quality analyzer of a handheld
+DOCSIS return-path meter. It watches the upstream map for up to 64 modems,
+captures their bursts, equalizes each burst twice with a freshly reset
+decision-feedback equalizer (24 feed-forward and 8 feedback taps, LMS on a
+quantized error), and keeps a record per modem: error energy for MER, amplitude
+and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
+`uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
+
+![placed layout](runs/place.png)
+
+The specification is [doc/specification.rst](doc/specification.rst), the ports,
+registers and records are in [doc/interface.rst](doc/interface.rst), and the
+review findings with the runs that cover them are in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+Figures name the run that made them. Runs are recorded in [runs/](runs/).
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Equalizer throughput (`bench_eq_msym_s`) | at least 13.3 Msym/s | 13.34 | bench `test=workload`, signoff function run |
+| Capture overruns in the workload | 0 | 0 | bench `test=workload` |
+| Testbench | 11 runs pass | 11 of 11 | signoff `--only lock,design,bench,coverage,mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | same run |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | same run |
+| Size after synthesis | about 40,000 instances (ceiling 80,000 cells) | 109,298 logic cells, 114,513 instances | r02 |
+| Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | open | placement record |
+| Setup and hold at every corner, routed | no violation | not routed yet | |
+| Idle power ratio | at most 15% | not measured yet | |
+| Static IR drop | at most 3% per rail | not measured yet | |
+| RC correlation | within 10% for 90% of nets over 100 um | not measured yet | |
+
+## Closed and open
+
+Closed: the specification and review table, the bit-exact reference models of
+the equalizer and the response unit, the full RTL with all nine SRAMs, the
+top-level testbench (all runs pass), mutants and coverage, and the lane count
+(`LANES` = 4).
+
+Open: the size is far above the planned 40,000 instances (see r02, corrected
+planned size about 115,000), placement timing, and everything from the clock
+tree on. The block is not signed off.
+
+## Use
+
+The project needs the machine's `signoff` command (the project's sign-off),
+OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+Verilator 5, KLayout and the sky130A kit in `$PDK_ROOT`. `build/` is where every
+result goes.
+
+Test command (CI runs it through `.ci/run`):
+
+    make ci
+
+It runs `signoff run signoff/uqa.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement with its own checks, `signoff run --early` on the
+placed database, and the floorplan check with its deliberately failing copy.

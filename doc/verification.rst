@@ -15,8 +15,11 @@ Testbench
 
 The bench drives the three clocks from unrelated start offsets: ``clk`` at the
 period given by ``+period_ns`` (12.5 ns), ``rx_clk`` at 24.414 ns and ``reg_clk``
-at 40 ns. ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0. Every run starts
-with all three resets asserted for 300 ns.
+at 40 ns. ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0. The ``scan`` run is
+the exception: its header puts the bench in scan mode, where ``test_mode`` is 1 and
+the three clocks run in phase at 50 ns as the tester drives them (Modes in the
+specification). ``scan_en`` stays at 0 there too, so nothing is shifted. Every run
+starts with all three resets asserted for 300 ns.
 
 Four processes play a run:
 
@@ -28,7 +31,9 @@ Four processes play a run:
   been presented, or when the command list releases it, and holds ``alloc_valid``
   until the entry is taken.
 * The register host performs one access at a time with the four-phase request.
-  Between accesses the address, data and ``reg_we`` are random.
+  Between accesses the address, data and ``reg_we`` are random, unless the command
+  list fixes the address and data to drive while no request is up. A request
+  withdrawn by a register-domain reset drops them at once, in the same step.
 * The control process plays the command list: register accesses and their
   expected values, waits on the time base, resets, and the derived checks below.
 
@@ -45,7 +50,10 @@ Monitors check the port rules of the interface in every cycle: ``alloc_ready`` i
 low while ``rst_n`` is asserted, ``reg_ack`` and ``reg_irq`` are low while
 ``reg_rst_n`` is asserted, ``reg_ack`` comes only for a pending request, lasts
 exactly one cycle and is never given while ``rst_n`` is asserted, and
-``reg_rdata`` is 0 at the answer to a write. An access unanswered after 64
+``reg_rdata`` is 0 at the answer to a write. Because the core reset reaches the
+register domain through a synchronizer, an answer already on its way may complete
+in the first two ``reg_clk`` cycles of a core reset. In scan mode the raw reset acts
+directly, and that allowance shrinks to the first edge. An access unanswered after 64
 ``reg_clk`` cycles outside a core reset counts as a hung host. A watchdog in
 every run, set from the length of its stream, ends a run that hangs.
 
@@ -145,6 +153,20 @@ overhead. The generator asserts each margin.
   discarded.
 * Host writes that must land before or after an update are placed in the middle of
   the equalizer's hold time of the burst.
+* A register-domain reset that meets a write may find it withdrawn or already in the
+  core, and both are allowed. What is never allowed is the write landing anywhere
+  else, so ``reset_reg`` accepts the old or the new value at the written address and
+  insists that a second register keeps its value, while the host drives that second
+  register's address from the moment the request is withdrawn.
+* ``CNT_BYPASS`` has an upper bound where a run makes it exact. In the last phase of
+  ``same_modem`` each burst stands alone, and the host polls ``SUMMARY`` only after the
+  equalizer update has landed (the bound above). The one write in flight that a read
+  can then meet is the response update's ``SUMMARY``. A write stays in flight for two
+  or three core cycles (the SRAM timing under Record update in the specification),
+  while two host reads are at least two ``reg_clk`` cycles apart (the answer comes a
+  cycle after the request at the earliest, and the request then stays low for a
+  cycle), which is more than six core cycles. So each response update serves at
+  most one host read, and eight bursts give ``CNT_BYPASS`` of at most 8.
 * Where the order is truly free, the run checks an invariant or accepts each
   allowed outcome (listed with the runs).
 
@@ -174,12 +196,17 @@ Runs
      - Only ``CNT_ALLOC`` moves, no record, interrupt or unit activity
      - Matching rules, idle definition
    * - ``reset_core``
-     - Two core resets with both halves busy: 1 us with a read of ``CTRL`` pending
-       and an allocation held through it, then one core cycle (12.5 ns) with a write
-       pending. The watch list is programmed again with the same SIDs.
+     - Three core resets with both halves busy and two windows queued: 1 us with a read
+       of ``CTRL`` pending and an allocation held through it, one core cycle (12.5 ns)
+       with a write pending, and one core cycle placed 4 ns after an ``rx_clk`` edge, so
+       that it ends before the next one. The watch list is programmed again with the
+       same SIDs after each.
      - The read returns the reset value and the write lands after the reset. Every
        register at its reset value, records fresh, ``CNT_ALLOC`` 1 from the held
-       allocation. The following bursts alone make up the records.
+       allocation. The following bursts alone make up the records. After the third
+       pulse both sides of every crossing agree: the window queue takes 16 to 20
+       allocations and then holds the port, two back-to-back bursts go into the two
+       halves, and no late, overrun or reset-drop count appears.
      - Resets, R1, R2, C3, C4
    * - ``reset_rx``
      - Two receiver resets with both halves busy and two windows queued: 1 us with a
@@ -188,24 +215,37 @@ Runs
        ``reg_clk`` cycle.
      - The first burst, held by the equalizer, completes. The burst in capture and
        the two windows count three ``CNT_RESET_DROP`` per reset. Later bursts
-       correct, the register port unaffected.
+       correct, the register port unaffected. Then six short receiver resets of 5,
+       12.5 and 24.4 ns, 2 to 22 ns after an ``rx_clk`` edge, each with two windows
+       queued: exactly two drops each, no late window, and the bursts after them
+       correct.
      - Resets, R1, C3
    * - ``reset_reg``
      - Two register-domain resets: 1 us with a read inside the block, then one
        ``reg_clk`` cycle with a write of ``IRQ_ENABLE`` raised just before it
      - Both withdrawn, no stale answer to the request raised in the first cycle after
-       the release, the write not performed, traffic and ``reg_irq`` unaffected
+       the release, the write not performed, traffic and ``reg_irq`` unaffected. Then
+       26 writes of ``PROFILE_A[14]``, each cut by a register-domain reset 40 to 240 ns
+       after its request in 8 ns steps: the write lands once or not at all, and
+       ``PROFILE_A[15]``, whose address the host drives after the withdrawal, keeps
+       its value
      - Resets, R2
    * - ``same_modem``
      - 41 pairs of 32-symbol bursts of one modem. The second of each pair is slowed
        so that its equalizer update follows the first one's by 560 to 1,200 cycles
        in 16-cycle steps.
-     - ``CNT_BYPASS`` above 0, the record after 82 bursts against the model
-     - Record update, R12
+     - ``CNT_BYPASS`` above 0, the record after 82 bursts against the model. Then eight
+       single bursts, with the host polling ``SUMMARY`` through each response update:
+       ``CNT_BYPASS`` at most 8, the record against the model
+     - Record update, where requests meet, R12
    * - ``long_short_long``
-     - Bursts of 1,024, 256 and 640 symbols back to back, then 256
+     - Bursts of 1,024, 256 and 640 symbols back to back, then 256. Then the same
+       sequence behind an 80-symbol lead burst that the equalizer still holds when
+       the long burst starts, so the long burst lands in the other half
      - Exactly one overrun (the third burst), ``OVERRUN`` raised and ``reg_irq`` high,
-       the fourth burst correct, W1C clears the interrupt
+       the fourth burst correct, W1C clears the interrupt. The same again for the
+       other half: one more overrun and every record correct, so capture never
+       writes the half that the equalizer reads
      - Ping-pong length rule, R4
    * - ``errors``
      - Zero-length grants, a burst of ``N = P`` and one of ``N = P + 1``, a late window
@@ -242,6 +282,16 @@ Runs
      - Records bit-exact, MER of every burst above 27 dB, group delay of the flat
        channels within 1/8 symbol in all 12 bins
      - Equalizer, response, R5, C1, C2
+   * - ``scan``
+     - Scan mode: ``test_mode`` 1, all clocks in phase at 50 ns. Bursts of two modems,
+       a raw core reset of 1 us with a read pending, a raw receiver reset with two
+       windows queued, a raw register-domain reset with a read in flight, then more
+       bursts
+     - Records and counters against the model. ``alloc_ready`` high within two
+       ``clk`` edges of the core's release and no ``reg_ack`` after the first edge of
+       the core reset, because each raw reset acts directly. The held read performed
+       once, two reset drops, the withdrawn read never answered
+     - Modes, resets in scan mode
 
 MER floor and flat group delay
 ------------------------------
@@ -296,8 +346,8 @@ Outcomes left open
   checks the sums of ``BURSTS`` and ``RESPONSES`` over both records and
   ``CNT_MATCH``, not the contents of either record.
 * Host reads during an update must return the word before or after the update.
-* ``CNT_BYPASS`` is checked only in ``same_modem`` (above 0), because its value
-  depends on the response latency. An equalizer update meets the previous response
+* ``CNT_BYPASS`` is checked only in ``same_modem``, above 0 and then at most 8 in its
+  last phase, because its value depends on the response latency. An equalizer update meets the previous response
   update of its modem in ``rec`` only when the two issue within about 30 cycles of
   each other (measured on the current design by sweeping the spacing in 6-cycle
   steps). The 16-cycle steps of ``same_modem`` therefore hit it at least once for
@@ -314,8 +364,65 @@ Not checked
   undefined. ``regport`` rewrites the word with its own value, which keeps them
   defined, so a design that read a torn word would pass.
 * A write that has already reached the core when ``reg_rst_n`` asserts must
-  complete, but the port cannot tell when it has. ``reset_reg`` checks only the
-  write that is withdrawn before it was sampled.
-* Scan mode (``test_mode`` = 1) and ``scan_out`` are not exercised, so a fault in
-  the ``test_mode`` bypass of a reset synchronizer or a clock gate is not seen by
-  this testbench.
+  complete, but the port cannot tell when it has. The sweep in ``reset_reg``
+  accepts both outcomes at every point and checks only that the write lands at its
+  own address or nowhere, so a design that dropped such a write would pass.
+* Scan shifting and ``scan_out`` are not exercised. The ``scan`` run holds ``scan_en``
+  at 0 and checks only the functional rules of scan mode.
+* That every clock gate is open in scan mode can be seen only in timing. A gate
+  held to its enable starts its unit one cycle later (the enable flop opens it one
+  cycle before the unit's first edge), and no rule of the specification fixes the
+  latency of the units, so a ``test_mode`` pin of a root gate that is stuck at 0
+  passes every run.
+* The bypass of the receiver's reset hold in scan mode is not checked from the scan
+  run. Without it the receiver stays in reset about nine ``rx_clk`` cycles after
+  ``rx_rst_n`` rises, and only a window that reached capture within those cycles
+  would show it, but the specification gives no latency from allocation to capture.
+  The same fault also releases the receiver early in functional mode, which the
+  short receiver resets of ``reset_rx`` catch.
+
+Faults the ports cannot show
+----------------------------
+
+Mutation runs with two different draws left seven faults that no stimulus
+exposes. Each leaves every output unchanged under legal inputs where the interface
+defines it, or only moves an internal event by a fraction of a unit's latency. We
+keep the reasoning here so that a later change of the design can be checked
+against it.
+
+* Bit 5 of the slicer's ``error_imag_q`` inverted at the flop output
+  (``uqa_eq_slicer.sv``). The register holds its value between loads, and the
+  inverted output also feeds that hold path, so the stored bit toggles at every
+  held edge. At four lanes the register is loaded in cycle 4 of a slot and read in
+  cycle 0 of the next, after exactly one held edge, and the two inversions cancel.
+  The error, its quantization and the energy are therefore exact for any input.
+  At five lanes it is read in the cycle right after its load, with no held edge
+  between, and the fault would show. The bench cannot set ``LANES``, so this is a question for the equalizer's
+  design, not for its stimulus: the fault is invisible only because of the slot
+  length.
+* The enable of the equalizer's ``feedback_imag`` accumulator stuck at 1
+  (``uqa_eq.sv``). It then also adds the feedback products of the tap groups
+  outside 1 to 4, whose taps and symbols are tied to zero, and keeps adding while
+  the equalizer is not running. Group 1 overwrites the accumulator before every
+  load that a decision uses, and the load in the first slot of a burst belongs to
+  no output, so no decision, error or tap changes.
+* The window queue's output register reloaded whenever it is not waiting for a
+  new entry, instead of only when a new entry appears (``uqa_cdc_fifo.sv``). While
+  the queue looks empty the register then follows the head slot of the storage,
+  and that slot is written at least two ``rx_clk`` edges before its pointer is
+  seen, so the register holds the right window when it becomes valid. After a
+  clear the pointer is seen no sooner than two edges later, with the same result.
+* The ``test_mode`` pin of the response unit's root clock gate stuck at 0, which
+  shows only as the one-cycle latency described under Not checked.
+* The clock pin of the ``csr`` storage gate inverted (``uqa_clock_gate.sv``). The
+  storage registers then take a write at the falling edge inside the decode cycle
+  instead of at its end, half a cycle earlier, and every read sees the same value.
+* Bit 8 of the response lane's ``s2_carry`` set while the lane is disabled
+  (``uqa_resp_lane.sv``). The lane is disabled only before the first tap of a
+  response and after the last one, and what leaves the lane then reaches the bin
+  accumulator outside its enabled steps, so no bin changes.
+* ``reg_rdata`` loaded in every cycle except the answer instead of only in the
+  answer (``uqa_regport.sv``). The answer word is stable for at least two
+  ``reg_clk`` cycles before the answer level is seen, so ``reg_rdata`` is the same in
+  the cycle of ``reg_ack``. It differs only outside that cycle, where the interface
+  leaves it undefined.

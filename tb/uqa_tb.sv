@@ -28,6 +28,8 @@ module uqa_tb;
   localparam logic [7:0] OP_REQUEST = 8'h19;
   localparam logic [7:0] OP_ANSWER = 8'h1A;
   localparam logic [7:0] OP_READ_AT_LEAST = 8'h1B;
+  localparam logic [7:0] OP_IDLE_ADDRESS = 8'h1C;
+  localparam logic [7:0] OP_READ_AT_MOST = 8'h1D;
   localparam logic [7:0] OP_WAIT_NS = 8'h20;
   localparam logic [7:0] OP_WAIT_SYMBOL = 8'h21;
   localparam logic [7:0] OP_WAIT_TAKEN = 8'h22;
@@ -35,6 +37,7 @@ module uqa_tb;
   localparam logic [7:0] OP_TAKEN_RANGE = 8'h24;
   localparam logic [7:0] OP_GRANT = 8'h25;
   localparam logic [7:0] OP_CONTINUE = 8'h26;
+  localparam logic [7:0] OP_READY_WITHIN = 8'h27;
   localparam logic [7:0] OP_RESET_ON = 8'h30;
   localparam logic [7:0] OP_RESET_OFF = 8'h31;
   localparam logic [7:0] OP_IRQ = 8'h40;
@@ -50,6 +53,12 @@ module uqa_tb;
 
   // Clocks and resets
   real clk_period = 12.5;
+  real rx_period = RX_PERIOD;
+  real reg_period = REG_PERIOD;
+  real rx_offset = 3.7;
+  real reg_offset = 7.3;
+  bit clocks_on = 1'b0;
+  bit scan_mode = 1'b0;
   logic clk = 1'b0;
   logic rx_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -112,9 +121,9 @@ module uqa_tb;
     .scan_out(scan_out)
   );
 
-  // Clock generators with unrelated start offsets
+  // Clock generators: unrelated start offsets, or all three in phase in scan mode
   initial begin
-    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 12.5;
+    wait (clocks_on);
     #0.9;
     forever begin
       clk = 1'b1;
@@ -125,22 +134,24 @@ module uqa_tb;
   end
 
   initial begin
-    #3.7;
+    wait (clocks_on);
+    #(rx_offset);
     forever begin
       rx_clk = 1'b1;
-      #(RX_PERIOD / 2.0);
+      #(rx_period / 2.0);
       rx_clk = 1'b0;
-      #(RX_PERIOD / 2.0);
+      #(rx_period / 2.0);
     end
   end
 
   initial begin
-    #7.3;
+    wait (clocks_on);
+    #(reg_offset);
     forever begin
       reg_clk = 1'b1;
-      #(REG_PERIOD / 2.0);
+      #(reg_period / 2.0);
       reg_clk = 1'b0;
-      #(REG_PERIOD / 2.0);
+      #(reg_period / 2.0);
     end
   end
 
@@ -254,6 +265,9 @@ module uqa_tb;
   logic [15:0] host_address = '0;
   logic [31:0] host_data = '0;
   logic [31:0] host_answer = '0;
+  bit idle_fixed = 1'b0;
+  logic [15:0] idle_address = '0;
+  logic [31:0] idle_data = '0;
   int low_edges = 2;
 
   always @(posedge reg_clk) begin
@@ -294,11 +308,13 @@ module uqa_tb;
           break;
         end
       end
+      // The address and data are free once the request is down. A withdrawn request
+      // changes them at once, so that a port that takes them after the start shows.
       if (reg_rst_n) #1;
       reg_req = 1'b0;
       reg_we = 1'($urandom);
-      reg_addr = 16'($urandom);
-      reg_wdata = $urandom;
+      reg_addr = idle_fixed ? idle_address : 16'($urandom);
+      reg_wdata = idle_fixed ? idle_data : $urandom;
       host_busy = 1'b0;
     end
   end
@@ -353,8 +369,9 @@ module uqa_tb;
     if (reg_reset_edges >= 1 && !reg_rst_n && (reg_ack !== 1'b0 || reg_irq !== 1'b0))
       fail("reg_ack or reg_irq high during register-domain reset");
     // The core reset reaches the register domain through a synchronizer, so an answer
-    // already on its way may still complete in the first cycles.
-    if (core_reset_reg_edges >= 3 && !rst_n && reg_ack === 1'b1)
+    // already on its way may still complete in the first cycles. In scan mode the raw
+    // reset acts directly.
+    if (core_reset_reg_edges >= (scan_mode ? 1 : 3) && !rst_n && reg_ack === 1'b1)
       fail("reg_ack during core reset");
     if (reg_rst_n && reg_ack === 1'b1 && !reg_req)
       fail("reg_ack without a pending request");
@@ -472,6 +489,18 @@ module uqa_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    scan_mode = word[96];
+    if (scan_mode) begin
+      clk_period = 50.0;
+      rx_period = 50.0;
+      reg_period = 50.0;
+      rx_offset = 0.9;
+      reg_offset = 0.9;
+      test_mode = 1'b1;
+    end else if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 12.5;
+    end
+    clocks_on = 1'b1;
     stream_length = int'(word[95:64]);
     grant_count = int'(word[63:32]);
     limit_ns = longint'(word[31:0]) * 1000;
@@ -483,7 +512,8 @@ module uqa_tb;
     end
     if (stream_length > 0) $readmemh($sformatf("tests/cases/%s.rx", test_name), stream);
     if (grant_count > 0) $readmemh($sformatf("tests/cases/%s.alloc", test_name), grants);
-    $display("test %s: %0d symbols, %0d allocations", test_name, stream_length, grant_count);
+    $display("test %s: %0d symbols, %0d allocations%s", test_name, stream_length, grant_count,
+             scan_mode ? ", scan mode with all clocks at 50 ns" : "");
 
     // Power-up: every domain in reset for a few cycles of the slowest clock
     rst_n = 1'b0;
@@ -519,6 +549,7 @@ module uqa_tb;
         end
         OP_READ_EITHER: begin
           register_read(b[15:0], data);
+          if (data != c) $display("[%0t ps] step %0d: 0x%04h reads the second value 0x%08h", $time, step, b[15:0], data);
           if (data != c && data != d)
             fail($sformatf("step %0d: 0x%04h read 0x%08h, expected 0x%08h or 0x%08h", step, b[15:0], data, c, d));
         end
@@ -536,6 +567,17 @@ module uqa_tb;
           $display("[%0t ps] step %0d: 0x%04h reads %0d", $time, step, b[15:0], data);
           if (data < d)
             fail($sformatf("step %0d: 0x%04h read %0d, expected at least %0d", step, b[15:0], data, d));
+        end
+        OP_READ_AT_MOST: begin
+          register_read(b[15:0], data);
+          $display("[%0t ps] step %0d: 0x%04h reads %0d", $time, step, b[15:0], data);
+          if (data > d)
+            fail($sformatf("step %0d: 0x%04h read %0d, expected at most %0d", step, b[15:0], data, d));
+        end
+        OP_IDLE_ADDRESS: begin
+          idle_fixed = a[0];
+          idle_address = b[15:0];
+          idle_data = c;
         end
         OP_POLL, OP_POLL_AT_LEAST: begin
           polls = 0;
@@ -563,7 +605,9 @@ module uqa_tb;
         OP_REQUEST: request(a[0], b[15:0], c);
         OP_ANSWER: begin
           answer(data);
-          if (a[0]) begin
+          if (a[2]) begin
+            $display("[%0t ps] step %0d: request %s", $time, step, host_aborted ? "withdrawn" : "answered");
+          end else if (a[0]) begin
             if (!host_aborted) fail($sformatf("step %0d: request answered across a register-domain reset", step));
           end else if (host_aborted) begin
             fail($sformatf("step %0d: request withdrawn", step));
@@ -587,6 +631,16 @@ module uqa_tb;
         end
         OP_GRANT: grants_released++;
         OP_CONTINUE: stream_released++;
+        OP_READY_WITHIN: begin
+          polls = 0;
+          while (alloc_ready !== 1'b1 && polls < int'(d)) begin
+            @(posedge clk);
+            #1;
+            polls++;
+          end
+          if (alloc_ready !== 1'b1)
+            fail($sformatf("step %0d: alloc_ready still low %0d clk edges after the reset release", step, polls));
+        end
         OP_RESET_ON: set_reset(int'(a), 1'b0);
         OP_RESET_OFF: set_reset(int'(a), 1'b1);
         OP_IRQ: begin

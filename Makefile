@@ -24,4 +24,6 @@ test: function
 early: place
 	$(SIGNOFF) --early build/flow/3_place.odb -j $(THREADS) --out build/signoff/early
 
-ci: function ci-flow early check-floorplan check-floorplan-fault
+# CI: the function checks, then the flow through global placement with its checks
+ci: function
+	$(MAKE) PLACE_MODE=global ci-flow check-floorplan check-floorplan-fault

@@ -24,3 +24,11 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [power]
 workload = "test=workload"
+
+# Scan chains are stitched by the flow after global placement; test_mode holds
+# every clock gate open and bypasses the reset synchronizers in scan test only.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lock-up latches are added after synthesis; functional mode holds scan_en and test_mode low"

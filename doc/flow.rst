@@ -1,0 +1,412 @@
+Sphalerite-UQA implementation flow
+==================================
+
+The block is implemented flat on sky130hd (the sky130A kit, ``sky130_fd_sc_hd``
+and its SRAM macros) and closed at 80 MHz at ``ss_100C_1v60``. Synthesis runs in
+OpenROAD-flow-scripts (ORFS) from ``$FLOW_HOME``. Everything after synthesis is
+our own OpenROAD Tcl, one script per stage, and each stage saves a database so
+that a change restarts the flow from the stage that it touches.
+
+Stages and targets
+------------------
+
+``flow.mk`` is included by the top-level ``Makefile``. Every output lands under
+``build/flow``. Each stage is stamped with a hash of the content of its inputs,
+its settings and the previous stage's stamp, so that a fresh checkout, whose
+files all carry new dates, reruns only what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Target
+     - Script
+     - Result
+   * - ``tech``
+     - ``flow/tech.py``
+     - ``build/flow/tech``: cell lists, RC fit, setup margins, SRAM views
+   * - ``synth``
+     - ``flow/config.mk``, ``flow/synth.tcl``, ``flow/cell_count.py``
+     - ``build/flow/1_synth.v``, ``build/flow/reports/cell_count.txt``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``build/flow/2_floorplan.odb``, ``reports/floorplan.txt``
+   * - ``place``
+     - ``flow/place.tcl``, ``flow/scan_chains.tcl``, ``flow/picture.py``
+     - ``build/flow/3_place.odb``, timing, congestion, area and scan reports,
+       ``reports/place.png``
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - the floorplan and scan-plan rules on the placed database
+   * - ``check-floorplan-fault``
+     - ``tests/faults/rotate_macro.tcl``
+     - the same check on a copy with one capture SRAM turned, which must fail
+   * - ``ci-flow``
+     - ``flow/ci_checks.tcl``
+     - constraint, macro and supply checks in both modes, then the early
+       sign-off run on ``build/flow/3_place.odb``
+
+OpenROAD runs with four threads and ORFS with ``NUM_CORES = 4``
+(``FLOW_THREADS`` changes both). Logs go to ``build/flow/logs``.
+
+Technology set-up
+-----------------
+
+``flow/tech.py`` reads the kit and writes ``build/flow/tech``. It only removes
+cells or tightens limits, never the reverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content and rule
+   * - ``dont_use.txt``
+     - The platform's probe and low-power cells, any cell that lacks a view at
+       ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95`` or is marked
+       ``dont_use`` there, and the three-state cells. Used by every stage.
+   * - ``synth_dont_use.txt``
+     - The above, plus the clock cells, the delay cells and everything of the
+       clock footprint, which only the clock tree and hold repair may place.
+   * - ``clock_cells.txt``
+     - Buffers and inverters of the clock footprint whose rise and fall delays
+       at a quarter of their own load limit differ by less than 25% at typical
+       (this leaves out the weak ``_1`` sizes), and the integrated clock gates.
+   * - ``hold_buffers.txt``
+     - Single-input buffers at least 1.5 times slower than the median plain
+       buffer at the fast corner and no larger than it, sorted by delay.
+   * - ``layer_rc.tcl``
+     - ``set_layer_rc`` for li1 to met5 and the vias, and ``set_wire_rc`` for
+       signals (met2, met3) and clocks (met3, met4). See below.
+   * - ``margins.tcl``
+     - The setup margin of each stage, derived below.
+   * - SRAM views
+     - Copies of both SRAMs' typical Liberty without the 0.04 ns pin slew limit,
+       and of their LEFs with ``ANTENNAGATEAREA 0.06`` on every input pin.
+
+The SRAM Liberty asks for 0.04 ns on the address and mask pins, which no
+standard cell can drive at the slow corner, and ``repair_design`` stops on it.
+The limit is held by the constraints instead (see Constraints). The SRAM LEFs
+carry no antenna data, so the router would leave their inputs unprotected while
+``check_antennas`` passes. With a gate area on each input the antenna repair
+sees them. The SRAMs have a typical view only, which is used at every corner
+with a 10% derate.
+
+Wire parasitics
+~~~~~~~~~~~~~~~
+
+Sign-off extracts the slow corner with the kit's maximum Calibre-derived OpenRCX
+rules, so the placement estimate is fitted to the same file. For each layer we
+take a minimum-width wire between the layers below and above, and assume that
+each of its neighbouring tracks is taken for half of its length. The
+capacitance is then the mean of the packed case (ground plus twice the coupling
+at one track) and the lone wire, with coupling counted once to ground as the
+timer does. For met1 that gives 0.165 fF/um and 0.83 ohm/um. Via resistances
+come from the kit's maximum technology LEF. This is a first fit and will be
+refitted to OpenRCX extraction of the routed block.
+
+Synthesis
+---------
+
+ORFS synthesizes ``rtl/*.sv`` through the slang front end with our own script,
+``flow/synth.tcl``, which is the stock sequence with the clock-gate pass added.
+The settings are chosen for speed, because synthesis decides what the slow
+corner can reach:
+
+* ``ABC_AREA = 1``. The ORFS area script maps for delay on sky130hd.
+* An empty ``ADDER_MAP_FILE`` and ``SYNTH_ARGS = -noabc``, so that adders stay
+  generic until ABC maps the whole cone.
+* ``SYNTH_HIERARCHICAL = 1`` with every module kept. Cells then keep their
+  unit's name for the count, and equal registers in different lanes or
+  synchronizers are not merged.
+* ``ABC_CLOCK_PERIOD_IN_PS = 12500``, the core period.
+
+Register groups with an enable are gated by Yosys ``clockgate`` ahead of flop
+mapping, with ``sky130_fd_sc_hd__sdlclkp_4`` and at least four registers per
+gate (a smaller group costs more in the gate than it saves). The pass ties the
+gate's test enable low. The script marks the gates that the RTL instantiates,
+then adds a ``test_mode`` input to every module on the way from the top to a
+new gate and wires each new gate's ``SCE`` to it, so that scan holds every gate
+open.
+
+``flow/cell_count.py`` walks the module hierarchy of ``1_synth.v`` and writes
+``reports/cell_count.txt`` by unit. The count holds logic cells, flops, latches
+and clock gates, with inverters that drive logic. Buffers, inverters whose
+every load is another inverter (pairs that act as a buffer), ties, taps and
+fill are left out and listed apart.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is a 1.5:1 rectangle of (cell area + SRAM area) / 0.46, taken from
+the synthesized netlist once every flop has become its scan twin, so that the
+area is the one placement will see. The clock gates are already in the
+netlist. Taps come after the sizing and are left out of it.
+
+For the first synthesis of the complete RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Cell area with scan flops
+     - 967,492 um2
+   * - SRAM area (8 x 683.10 x 416.54 + 479.78 x 397.50)
+     - 2,467,020 um2
+   * - Core area at 46%
+     - 7,466,000 um2
+   * - Core, 812 rows
+     - 3,380.54 x 2,208.64 um (1.53:1)
+   * - Die, with the routing margin
+     - 3,502.90 x 2,333.76 um
+
+The height is the whole number of 2.72 um rows nearest to the ideal whose top
+lies 0.8 um (within 0.2 um) above a multiple of 6.9 um from the core origin,
+because the record row is flush with the north edge and SRAM top edges on that
+grid route cleanly where 2.5 and 3.6 um did not. 812 rows give 2,208.64 um,
+0.64 um above the grid. The width then holds the area. Should a netlist be too
+small for the capture row (four SRAMs and five channels, 3,033.7 um) the core
+is widened to it and the lower utilization shows in the report.
+
+Around the core is a routing margin of 61.18 um in x (133 sites) and 62.56 um
+in y (23 rows), where no cell is placed. It completes the channel ring of the
+SRAMs that sit on the core's edges: their write ports on the outer side are
+wired there.
+
+SRAMs and channels
+~~~~~~~~~~~~~~~~~~
+
+The SRAMs are found by master name and told apart by instance name (``cap``,
+``rec``) and placed with ``place_macro -exact``.
+
+* The capture row (``u_cap0`` to ``u_cap3``, west to east, unmirrored) starts one
+  channel from the west edge, with 60.26 um channels (131 sites) between the
+  SRAMs and at both ends. Port 1's read data on the north side face the logic,
+  and port 0's write bus runs in the margin below. The row sits 5.16 um above
+  the core edge, the least lift that puts its top edges at 421.7 um, 0.8 um
+  above a multiple of 6.9 um. Rows are cut 5.2 um around every SRAM, so the
+  strip under the row holds no cell.
+* The record row (``u_rec0`` to ``u_rec3``, mirrored about the x axis) is flush
+  with the north and east edges, with a channel west of each SRAM. Port 1's
+  read data face south into the logic. This leaves a 220 um strip in the
+  north-west corner for the register pins.
+* ``u_pre`` stands on the channel above the capture row at 55% of the core
+  width, east of the equalizer's area, lifted to the same top-edge grid.
+
+Every channel, including the band above the capture row and the one below the
+record row, is a soft placement blockage. The placer fills open channels with
+logic, and global routing then overflows at their mouths. Repair buffers may
+still go there. The central band between the two channels is 1,245 um tall.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+Pins are placed by name prefix in die coordinates: ``rx_*`` on the west edge in
+the lower half of the central band, ``alloc_*`` in its upper half, ``reg_*`` on
+the north edge west of the record row, and ``clk``, ``rst_n``, ``test_mode`` and
+``scan_*`` within 150 um of the centre of the east edge. Horizontal pins use
+met3 and vertical pins met2 and met4. Placement moves them along their band
+once the cells are placed.
+
+The grid has met1 rails, met4 straps of 1.6 um at a 27.14 um pitch and met5
+straps of 1.6 um at 27.2 um, all run out to the die edge, where the chip grid
+continues them (met5 on the west and east edges, met4 on the north and south).
+The met5 straps cross every SRAM, and a macro grid drops vias onto the SRAM's
+met4 supply ring (``vccd1``, ``vssd1``). Taps (``tapvpwrvgnd_1``) stand 14 um
+apart in a checkerboard. Signals route on met1 to met4 and clocks on met3 and
+met4.
+
+Placement
+---------
+
+Placement runs at the slow corner with the functional constraints. Its repairs
+use the synthesis don't-use list, so that the clock and delay cells stay free
+for the clock tree and hold repair.
+
+Every port first gets its own ``buf_4``. ``buffer_ports`` passes over inputs
+under case analysis, so ``scan_en`` and ``test_mode`` are released for it, and
+each tie load gets its own ``conb_1``, which keeps a free site on each side
+because it breaks npc.2 beside some cells. A first global placement without
+pins lets the pins move to their cells, then the timing-driven global
+placement runs at a target density of 0.5. Only met1 to met4 carry signals, so
+the density stays low, and routability mode stays off because on a flat block
+it inflates the cells until the core overflows.
+
+The scan chains are stitched after global placement (see Scan). The enable
+flop of each root clock gate is then moved beside its gate, because the gate's
+clock pin is early and the enable, which opens one cycle ahead, only gets a
+cycle less the insertion delay. ``repair_design`` follows with 20% slew and
+capacitance margin, since the routed wires will be longer than the estimate.
+``scan_en`` and ``test_mode`` are constants under the functional case analysis
+and ``repair_design`` leaves constant nets alone, so they are released again
+for it to buffer their fan-out trees. ``repair_timing`` aims past zero by the
+placement margin, and detailed placement legalizes.
+
+The reports are the worst paths of each group
+(``report_checks -path_delay max -group_path_count 20``), worst slack and total
+negative slack, electrical violations and utilization, a global route with its
+congestion report as the congestion estimate, and a picture with the cells
+coloured by unit (``reports/place.png``, legend beside it).
+
+Setup margins
+~~~~~~~~~~~~~
+
+Each stage repairs setup to a margin that covers what it cannot see yet. A
+slow-corner core path has about 11.4 ns of logic and wire after uncertainty
+and derate, of which we take about 1.5 ns to depend on wire length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 16 16 14
+
+   * - Stage
+     - Skew
+     - Wire RC
+     - Legalization
+     - Hold buffers
+     - Margin (ns)
+   * - place
+     - 0.30
+     - 0.15
+     - 0.05
+     - 0.05
+     - 0.55
+   * - cts
+     - 0
+     - 0.15
+     - 0.05
+     - 0.05
+     - 0.25
+   * - grt
+     - 0
+     - 0.07
+     - 0
+     - 0.03
+     - 0.10
+   * - drt
+     - 0
+     - 0.03
+     - 0
+     - 0
+     - 0.03
+
+* Skew. Until the tree exists the clocks are ideal. With a root gate per unit
+  and a few hundred synthesis gates, the tree builder balances gated branches
+  coarsely, and 0.27 to 0.33 ns of skew is usual at this size, so 0.30 ns is
+  held back. After the tree, propagated clocks carry it.
+* Wire RC. The placement estimate uses Steiner trees and one fitted value per
+  layer pair, which we take as 10% off the 1.5 ns, 0.15 ns. Global routing fixes
+  the layers, leaving about 5%. After detailed routing only the difference
+  between OpenRCX and sign-off's extraction of the same rules remains.
+* Legalization. Detailed placement moves cells by a few microns after each
+  repair, 0.05 ns.
+* Hold buffers. Hold repair at the fast corner puts delay cells on short paths,
+  some of which share an endpoint with a long one. 0.05 ns until it has run,
+  0.03 ns for the repair after global routing.
+
+Constraints
+-----------
+
+``constraints/uqa_func.sdc`` and ``constraints/uqa_scan.sdc`` each define the
+three clocks and source ``constraints/uqa_common.sdc`` (uncertainty of 0.375 ns
+setup and 0.05 ns hold, 5% derates early and late on cells and nets, 10% on the
+SRAMs, ``sky130_fd_sc_hd__buf_4`` on every input, 20 fF on every output, and a
+0.75 ns slew limit). Both read from the project root and both work before and
+after the clock tree: with ``::clock_tree_built`` set the clocks are
+propagated, and the port delays count from the mean register clock arrival
+through the installed procedure ``at_mean_arrival``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - func
+     - scan
+   * - Clocks
+     - clk 12.5 ns, rx_clk 24.414 ns, reg_clk 40 ns
+     - all three at 50 ns, timed together
+   * - Case analysis
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``alloc_*``
+     - 5.6 ns in and out, on clk
+     - 10 ns, on clk
+   * - ``rx_*``
+     - 9.8 ns in, on rx_clk
+     - 10 ns, on rx_clk
+   * - ``reg_*``
+     - 20 ns in and out, on reg_clk
+     - 10 ns, on reg_clk
+   * - ``scan_in``, ``scan_out``
+     - 0 ns, on clk (a whole cycle)
+     - 10 ns, on clk
+   * - Resets
+     - 0 ns on their own clock, bounded to 12.5 ns, hold cut
+     - 10 ns on their own clock
+   * - Crossings
+     - clk to and from rx_clk and reg_clk bounded to 12.5 ns with
+       ``-ignore_clock_latency``, hold cut
+     - none, the clocks are related
+
+OpenSTA takes a slew limit only for the whole design, so the SRAM inputs are
+held by the design's 0.75 ns, half the standard cells' own limit. Sign-off
+lists those pins under ``[[timing.macro_pin]]``. The scan ports carry no data in
+functional mode and are held there to a whole cycle only.
+
+Scan
+----
+
+Every flop becomes its scan twin (``scan_replace``) at the floorplan, and its
+``SCE`` is tied to ``scan_en``. After global placement ``flow/scan_chains.tcl``
+stitches eight chains of equal length (within one register). Each register's
+domain is the clock port that its clock pin traces back to through buffers,
+inverters and clock gates. The registers are ordered by domain, rx_clk, then
+clk, then reg_clk, which are exactly the crossings that the functional
+constraints bound, and within a domain in a serpentine through 100 um bands.
+The ordered list is cut into eight pieces, and a
+``sky130_fd_sc_hd__dlxtn_1`` lock-up latch on the launching register's clock
+goes in at each change of domain, beside the receiving register, so that the
+long wire is the launching register's own output, which repair buffers like
+any other. A chain never ends on a synchronizer's first
+stage, which is a register with a register of another clock in its data cone,
+or a constant there while a port drives its reset. Where a piece would end on
+one, the nearest earlier register that is not takes the last place. Each chain starts
+behind its ``scan_in`` port buffer, and each ``scan_out`` port buffer leaves its
+tie and takes the last register's output.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads the floorplan and placed databases and
+prints a ``PASS`` or ``FAIL`` line for each rule:
+
+* utilization at the floorplan stage within two points of 46%,
+* SRAM count, rows, orientation (capture R0, record MX, preamble R0), edges,
+  top edges on the 6.9 um grid, inside the core, on the 5 nm grid and fixed,
+* 60 um between SRAMs, a soft blockage at every sample of a 50 um ring around
+  each SRAM inside the core, at most 1% of the logic cells in the channels,
+  and no cell under the capture row,
+* every pin on its edge and band by prefix,
+* eight chains traced from ``scan_in`` to ``scan_out`` through any repair
+  buffers, equal within one register, every scan register on a chain, a
+  lock-up latch at every change of domain, and no chain ending on a first
+  synchronizer stage (found independently of the stitching script),
+* the enable flop of every root clock gate within 20 um of its gate,
+* signal routing layers met1 to met4 in the database, and the grid's straps on
+  met1, met4 and met5 only.
+
+``make check-floorplan-fault`` turns one capture SRAM by 180 degrees in a copy
+of the placed database and expects the check to fail on its orientation.
+
+``flow/ci_checks.tcl`` reads each mode's constraints on the placed database and
+fails on a name that matches nothing, on any ``check_setup`` warning, on an
+unconstrained path, on a ``check_placement`` error, on a macro outside the
+core, off the grid, unfixed or overlapping, on an unconnected supply pin, and on
+a supply net that ``check_power_grid`` finds open. ``make ci-flow`` runs it and
+then sign-off's early checks on the placed database.

@@ -1,0 +1,224 @@
+# uqa floorplan: outline, SRAMs, channels, pins, taps and power grid
+set read_views 1
+source flow/setup.tcl
+read_verilog $out/1_synth.v
+link_design uqa
+read_sdc constraints/uqa_func.sdc
+source $tech/layer_rc.tcl
+set_dont_use [read_list $tech/dont_use.txt]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops
+# Every flop becomes its scan twin now so that the outline is sized with the
+# cells placement will see. The chains are stitched after global placement,
+# and the shift enable is connected here so that its buffer tree is built
+# with the rest.
+set_dft_config -max_chains 8 -clock_mixing clock_mix
+scan_replace
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SCE]
+    if {$pin ne "NULL" && [$pin getNet] eq "NULL"} { $pin connect $scan_enable }
+}
+
+# Outline
+# The core is a 1.5:1 rectangle of (cell area + SRAM area) / 0.46. Its height
+# is a whole number of rows whose top lies about 0.8 um above a multiple of
+# 6.9 um, the grid on which SRAM top edges route cleanly, because the record
+# row is flush with the core's north edge.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set target_utilization 0.46
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set row_height 2.72
+set site_width 0.46
+set gcell 6.9
+set edge_offset 0.8
+
+set best ""
+set ideal [expr {sqrt($core_target / 1.5) / $row_height}]
+for {set step 0} {$step < 200 && $best eq ""} {incr step} {
+    foreach rows [list [expr {int($ideal) - $step}] [expr {int($ideal) + 1 + $step}]] {
+        set residue [expr {fmod($rows * $row_height, $gcell)}]
+        if {abs($residue - $edge_offset) <= 0.2 && $best eq ""} { set best $rows }
+    }
+}
+set core_height [expr {$best * $row_height}]
+set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+
+# The capture row needs four SRAMs and five channels. A smaller netlist than
+# planned would leave too narrow a core, so the core is then widened and the
+# lower utilization shows in the report.
+set row_width [expr {4 * 683.1 + 5 * ceil(60.0 / $site_width) * $site_width}]
+if {$core_width < $row_width} {
+    puts "WARNING: core width [format %.1f $core_width] um widened to the capture row's [format %.1f $row_width] um"
+    set core_width [expr {ceil($row_width / $site_width) * $site_width}]
+}
+
+# The routing margin around the core is about 60 um, on the site and row grids
+set margin_x [expr {133 * $site_width}]
+set margin_y [expr {23 * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/make_tracks.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# SRAM rows
+# Capture SRAMs run along the south edge unmirrored, their write port facing
+# the routing margin below the core. They sit 5.16 um above the core edge,
+# the least lift that puts their top edges on the 6.9 um grid. Record SRAMs
+# run along the north edge against the east side, mirrored about the x axis so
+# that their read data face the logic. Every channel is at least 60 um wide.
+proc snap {value grid} { return [expr {ceil($value / $grid - 1e-6) * $grid}] }
+proc lift {bottom height} {
+    global gcell edge_offset core_y0
+    set top [expr {fmod($bottom + $height - $core_y0, $gcell)}]
+    set bottom [expr {$bottom + fmod($edge_offset - $top + $gcell, $gcell)}]
+    return [expr {round($bottom * 200) / 200.0}]
+}
+set channel [snap 60.0 $site_width]
+set sram_width 683.1
+set sram_height 416.54
+set pre_width 479.78
+set pre_height 397.5
+
+set capture {}
+set record {}
+set preamble {}
+foreach inst [$block getInsts] {
+    switch -glob [[$inst getMaster] getName]/[$inst getName] {
+        sky130_sram_2kbyte_*/*cap* { lappend capture [$inst getName] }
+        sky130_sram_2kbyte_*/*rec* { lappend record [$inst getName] }
+        sky130_sram_1kbyte_* { lappend preamble [$inst getName] }
+    }
+}
+if {[llength $capture] != 4 || [llength $record] != 4 || [llength $preamble] != 1} {
+    error "floorplan: expected 4 capture, 4 record and 1 preamble SRAM, found $capture / $record / $preamble"
+}
+set capture [lsort -dictionary $capture]
+set record [lsort -dictionary $record]
+
+set capture_y [lift $core_y0 $sram_height]
+set x [expr {$core_x0 + $channel}]
+foreach name $capture {
+    place_macro -macro_name $name -location [list $x $capture_y] -orientation R0 -exact
+    set x [expr {$x + $sram_width + $channel}]
+}
+set capture_east $x
+set capture_top [expr {$capture_y + $sram_height}]
+
+set record_y [expr {$core_y1 - $sram_height}]
+set x [expr {$core_x1 - 4 * $sram_width - 3 * $channel}]
+set record_west $x
+foreach name $record {
+    place_macro -macro_name $name -location [list $x $record_y] -orientation MX -exact
+    set x [expr {$x + $sram_width + $channel}]
+}
+
+# Preamble SRAM on the capture row's channel, east of the equalizer's area
+set pre_x [snap [expr {$core_x0 + 0.55 * $core_width}] $site_width]
+set pre_y [lift [expr {$capture_top + $channel}] $pre_height]
+place_macro -macro_name [lindex $preamble 0] -location [list $pre_x $pre_y] -orientation R0 -exact
+set pre_top [expr {$pre_y + $pre_height}]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Channels
+# Soft blockages keep logic out of the channels and leave them to buffers,
+# because the placer otherwise fills them and the SRAM pins become hard to reach.
+proc keep_out {x0 y0 x1 y1} {
+    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+}
+set x [expr {$core_x0}]
+for {set i 0} {$i <= 4} {incr i} {
+    keep_out $x $core_y0 [expr {$x + $channel}] $capture_top
+    set x [expr {$x + $channel + $sram_width}]
+}
+keep_out $core_x0 $capture_top $capture_east $pre_y
+set x [expr {$record_west - $channel}]
+for {set i 0} {$i < 4} {incr i} {
+    keep_out $x $record_y [expr {$x + $channel}] $core_y1
+    set x [expr {$x + $channel + $sram_width}]
+}
+keep_out [expr {$record_west - $channel}] [expr {$record_y - $channel}] $core_x1 $record_y
+keep_out [expr {$pre_x - $channel}] $pre_y $pre_x [expr {$pre_top + $channel}]
+keep_out [expr {$pre_x + $pre_width}] $pre_y [expr {$pre_x + $pre_width + $channel}] [expr {$pre_top + $channel}]
+keep_out $pre_x $pre_top [expr {$pre_x + $pre_width}] [expr {$pre_top + $channel}]
+
+# Pins
+# Bands in die coordinates: receiver pins in the lower and allocation pins in
+# the upper half of the central band on the west edge, register pins in the
+# strip west of the record row, clocks, resets and scan in the east centre.
+set band_low [expr {$pre_y}]
+set band_high [expr {$record_y - $channel}]
+set band_mid [expr {0.5 * ($band_low + $band_high)}]
+proc ports {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    return $names
+}
+set east_ports [concat [ports clk] [ports rst_n] [ports test_mode] [ports scan_*]]
+set_io_pin_constraint -pin_names [ports rx_*] -region left:$band_low-$band_mid
+set_io_pin_constraint -pin_names [ports alloc_*] -region left:$band_mid-$band_high
+set_io_pin_constraint -pin_names [ports reg_*] -region top:[expr {$core_x0 + 10}]-[expr {$record_west - 10}]
+set_io_pin_constraint -pin_names $east_ports -region right:[expr {$band_mid - 150}]-[expr {$band_mid + 150}]
+place_pins -hor_layers met3 -ver_layers {met2 met4}
+
+# Taps
+# Rows are cut 5.2 um around every SRAM so that the strip under the capture row holds no cell.
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 5.2
+
+# Power grid
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The straps run out to the die edge as pins: met5 on the west and east edges,
+# met4 on the north and south, where the chip grid continues them.
+define_pdn_grid -name core -voltage_domains CORE -pins {met4 met5}
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57 -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# Each SRAM's met4 supply ring is reached by the met5 straps that cross it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams \
+    -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
+pdngen
+
+# Report
+set report [open $out/reports/floorplan.txt w]
+puts $report "# Generated by flow/floorplan.tcl"
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "core_um %.2f x %.2f" $core_width $core_height]
+puts $report [format "core_area_um2 %.0f" [expr {$core_width * $core_height}]]
+puts $report [format "utilization %.3f" [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
+puts $report [format "die_um %.2f x %.2f" [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]]
+puts $report [format "capture_row_y %.2f record_row_y %.2f preamble %.2f %.2f" $capture_y $record_y $pre_x $pre_y]
+puts $report [format "central_band_um %.1f" [expr {$band_high - $band_low}]]
+close $report
+
+write_db $out/2_floorplan.odb

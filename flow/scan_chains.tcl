@@ -1,0 +1,210 @@
+# Scan chains: eight chains of equal length stitched by placement
+# Domains follow each other in the order rx_clk, clk, reg_clk, which are the
+# crossings that the functional constraints already bound, and a lock-up latch
+# on the launching clock sits at each change, beside the receiving register so
+# that the long wire is the launching register's own output.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+set domain_order {rx_clk clk reg_clk}
+set latch_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+
+proc driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return $pin }
+    }
+    return ""
+}
+
+# The clock port that a register's clock pin traces back to, through
+# buffers, inverters and clock gates
+proc clock_source {net} {
+    global clock_of_net
+    if {[info exists clock_of_net($net)]} { return $clock_of_net($net) }
+    set source ""
+    foreach bterm [$net getBTerms] { set source [$bterm getName] }
+    if {$source eq ""} {
+        set pin [driver $net]
+        if {$pin ne ""} {
+            set inst [$pin getInst]
+            foreach input {CLK A A_N} {
+                set next [$inst findITerm $input]
+                if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+                    set source [clock_source [$next getNet]]
+                    break
+                }
+            }
+        }
+    }
+    set clock_of_net($net) $source
+    return $source
+}
+
+# A first synchronizer stage has a register of another clock in its data
+# cone, or a constant there while an input port drives its reset. The cone
+# stops at registers, latches, clock gates and SRAMs.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {__(s?e?df|dl[xr]|s?dlclkp)} [$master getName]]}]
+}
+proc through_buffers {net} {
+    set pin [driver $net]
+    while {$pin ne "" && [regexp {__(buf|clkbuf|dlygate)_} [[[$pin getInst] getMaster] getName]]} {
+        set net [[[$pin getInst] findITerm A] getNet]
+        set pin [driver $net]
+    }
+    return $net
+}
+proc first_stage {inst domain} {
+    set todo [list [[$inst findITerm D] getNet]]
+    set seen {}
+    set registers 0
+    while {[llength $todo] && [dict size $seen] < 2000} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {[llength [$net getBTerms]]} { incr registers; continue }
+        set pin [driver $net]
+        if {$pin eq ""} continue
+        set source [$pin getInst]
+        if {[sequential $source]} {
+            incr registers
+            set clock [$source findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [clock_source [$clock getNet]] ne $domain} { return 1 }
+            continue
+        }
+        foreach input [$source getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend todo [$input getNet] }
+        }
+    }
+    if {$registers == 0} {
+        foreach reset {RESET_B SET_B} {
+            set pin [$inst findITerm $reset]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [llength [[through_buffers [$pin getNet]] getBTerms]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Scan registers by domain, in serpentine order through 100 um bands
+set band [expr {100 * [$block getDbUnitsPerMicron]}]
+foreach domain $domain_order { set members($domain) {} }
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set domain [clock_source [[$inst findITerm CLK] getNet]]
+    if {$domain ni $domain_order} { error "scan: [$inst getName] is clocked from '$domain'" }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend members($domain) [list $row $key $inst]
+}
+set order {}
+foreach domain $domain_order {
+    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $members($domain)]] {
+        lappend order [list [lindex $item 2] $domain]
+    }
+}
+
+# Equal lengths, each chain ending on a register that is no first stage
+set total [llength $order]
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    set members_of($chain) [lrange $order $start [expr {$start + $length - 1}]]
+    set start [expr {$start + $length}]
+    set last [expr {$length - 1}]
+    for {set i $last} {$i >= 0} {incr i -1} {
+        lassign [lindex $members_of($chain) $i] inst domain
+        if {![first_stage $inst $domain]} break
+    }
+    if {$i < 0} { error "scan: chain $chain has no register to end on" }
+    if {$i != $last} {
+        set tail [lindex $members_of($chain) $i]
+        set members_of($chain) [concat [lreplace $members_of($chain) $i $i] [list $tail]]
+    }
+}
+
+# The net behind an input port's buffer
+proc port_net {port} {
+    set net [$port getNet]
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} { lappend loads $pin }
+    }
+    if {[llength $loads] == 1 && [regexp {__buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set output [[[lindex $loads 0] getInst] findITerm X]
+        if {[$output getNet] ne "NULL"} { return [$output getNet] }
+    }
+    return $net
+}
+
+# Remove the buffers and ties that drove a net which now has no load
+proc sweep {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set pins [$net getITerms]
+        if {[llength $pins] != 1 || ![[lindex $pins 0] isOutputSignal]} break
+        set inst [[lindex $pins 0] getInst]
+        if {![regexp {__(buf_|conb_)} [[$inst getMaster] getName]]} break
+        set input [$inst findITerm A]
+        set next [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Stitching
+set latches 0
+set report [open $out/reports/scan_chains.txt w]
+puts $report "# Generated by flow/scan_chains.tcl"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {[$port getNet] eq "NULL"} { $port connect [odb::dbNet_create $block "scan_in_$chain"] }
+    set net [port_net $port]
+    set previous ""
+    set changes {}
+    foreach item $members_of($chain) {
+        lassign $item inst domain
+        if {$previous ne "" && $domain ne $previous} {
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+            incr latches
+            $latch setLocation {*}[$inst getLocation]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $net
+            [$latch findITerm GATE_N] connect [[$last_inst findITerm CLK] getNet]
+            set net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+            [$latch findITerm Q] connect $net
+            lappend changes "$previous>$domain"
+        }
+        [$inst findITerm SCD] connect $net
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_q_[$inst getId]"]
+            [$inst findITerm Q] connect $net
+        }
+        set previous $domain
+        set last_inst $inst
+    }
+
+    # The scan output's buffer leaves its tie and takes the last register's output
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set buffer [driver [$port getNet]]
+    if {$buffer ne "" && [regexp {__buf_} [[[$buffer getInst] getMaster] getName]]} {
+        set input [[$buffer getInst] findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $net
+    } else {
+        set old [$port getNet]
+        $port disconnect
+        $port connect $net
+    }
+    sweep $old
+    puts $report [format "chain %d length %d head %s tail %s changes %s" $chain \
+        [llength $members_of($chain)] [[lindex $members_of($chain) 0 0] getName] \
+        [$last_inst getName] [join $changes ,]]
+}
+puts $report "lockup_latches $latches"
+close $report
+global_connect

@@ -29,11 +29,12 @@ set_output_delay {*}$outside -max 5.6 [get_ports alloc_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports alloc_ready]
 
 # Scan ports, clk
-# They carry no data in functional mode, so they are held to a whole core
-# cycle here and to the tester budget in the scan constraints.
-set_input_delay {*}$outside -max 0.0 [get_ports {scan_in[*]}]
+# They carry no data in functional mode. They get the allocation port's
+# budget here, since they sit on the same clock, and the tester budget in the
+# scan constraints.
+set_input_delay {*}$outside -max 5.6 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 5.6 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Receiver port, rx_clk

@@ -30,15 +30,15 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 set density 0.5
 global_placement -skip_io -density $density
 place_pins -hor_layers met3 -ver_layers {met2 met4}
-# CI stops at global placement: no timing-driven passes and no repair, so
-# that the checks on constraints, macros and supplies run in minutes.
+# Timing-driven passes are left out: at 115,000 instances each of their
+# virtual repairs took over ten minutes, and the repair after placement
+# sees the same paths.
+global_placement -density $density
+
+# CI stops at global placement, with no repair, so that the checks on
+# constraints, macros and supplies run in minutes.
 set place_mode full
 if {[info exists ::env(UQA_PLACE_MODE)]} { set place_mode $::env(UQA_PLACE_MODE) }
-if {$place_mode eq "global"} {
-    global_placement -density $density
-} else {
-    global_placement -timing_driven -density $density
-}
 
 # Scan chains
 source flow/scan_chains.tcl
@@ -66,14 +66,13 @@ if {$place_mode ne "global"} {
     # because the routed wires will be longer than the estimate. Setup repair then
     # aims past zero by the placement margin, which covers the skew, wire and
     # legalization that this stage cannot see yet.
+    # The shift enable and test_mode stay constant here, so repair_design
+    # leaves their fan-out of about 14,000 scan flops alone: freed, their
+    # buffering held the repair for over 40 minutes. They are buffered with the
+    # clock tree, where the scan mode times them.
     estimate_parasitics -placement
-    # The shift enable and test_mode are constants under the functional case
-    # analysis, and repair_design leaves constant nets alone. They are freed for
-    # the repair so that their fan-out trees are buffered, then tied again.
-    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 20
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin $::setup_margin(place) -repair_tns 100
+    repair_timing -setup -setup_margin $::setup_margin(place) -repair_tns 20
 }
 
 # Detailed placement

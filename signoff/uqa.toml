@@ -16,6 +16,14 @@ sdc = ["constraints/uqa_func.sdc"]
 name = "scan"
 sdc = ["constraints/uqa_scan.sdc"]
 
+# Scan ports in functional mode, where they carry nothing: the allocation
+# port's budget on the same clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 

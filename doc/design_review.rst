@@ -6,7 +6,9 @@ only the requirements and the plan and worked concrete cases through it. Every
 finding that held is listed here with its failing case, its severity, the fix that
 went into the specification, and the testbench run or flow run that covers it.
 Testbench runs are named as ``test=NAME`` of the top-level bench (see
-:doc:`verification`). The status of each run is in the run records and the README.
+:doc:`verification`). Every bench run named below passes on the RTL, with the
+mutant and coverage scores of run record r03; the floorplan rows rest on the
+placement records.
 
 First review
 ------------

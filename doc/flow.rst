@@ -113,9 +113,13 @@ ORFS synthesizes ``rtl/*.sv`` through the slang front end with our own script,
 The settings are chosen for speed, because synthesis decides what the slow
 corner can reach:
 
-* ``ABC_AREA = 1``. The ORFS area script maps for delay on sky130hd.
-* An empty ``ADDER_MAP_FILE`` and ``SYNTH_ARGS = -noabc``, so that adders stay
-  generic until ABC maps the whole cone.
+* ``ABC_AREA = 1``. The ORFS area script maps for delay on sky130hd, while the
+  speed script's ``&nf`` turns the slicer's adders into long ``maj3`` chains.
+* Kogge-Stone carry trees only in ``uqa_eq`` and its lanes, which hold every
+  path that needs a fast adder, and the Brent-Kung default elsewhere, with
+  the early ``abc -fast`` left in (empty ``SYNTH_ARGS`` and an empty
+  ``ADDER_MAP_FILE``). Kogge-Stone everywhere cost a fifth more cells for
+  slack that only the equalizer uses.
 * ``SYNTH_HIERARCHICAL = 1`` with every module kept. Cells then keep their
   unit's name for the count, and equal registers in different lanes or
   synchronizers are not merged.
@@ -232,20 +236,36 @@ Every port first gets its own ``buf_4``. ``buffer_ports`` passes over inputs
 under case analysis, so ``scan_en`` and ``test_mode`` are released for it, and
 each tie load gets its own ``conb_1``, which keeps a free site on each side
 because it breaks npc.2 beside some cells. A first global placement without
-pins lets the pins move to their cells, then the timing-driven global
-placement runs at a target density of 0.5. Only met1 to met4 carry signals, so
-the density stays low, and routability mode stays off because on a flat block
-it inflates the cells until the core overflows.
+pins lets the pins move to their cells.
+
+``scan_en`` and ``test_mode`` then get a plain two-level buffer tree, one
+``buf_4`` for the loads of each 100 um tile and one ``buf_8`` for the leaf
+buffers of each 1,000 um tile. Left whole, the placement estimate of a net
+with 14,000 pins reduces one huge tree for each of its loads, and that held
+``repair_design`` for over 40 minutes.
+
+The timing-driven global placement runs at a target density of 0.5. Only met1
+to met4 carry signals, so the density stays low, and routability mode stays
+off because on a flat block it inflates the cells until the core overflows.
+The nets are reweighted once, at 40% overflow, because each round repairs and
+rebuffers the whole design, about 45 minutes at 140,000 instances.
 
 The scan chains are stitched after global placement (see Scan). The enable
-flop of each root clock gate is then moved beside its gate, because the gate's
-clock pin is early and the enable, which opens one cycle ahead, only gets a
-cycle less the insertion delay. ``repair_design`` follows with 20% slew and
-capacitance margin, since the routed wires will be longer than the estimate.
-``scan_en`` and ``test_mode`` are constants under the functional case analysis
-and ``repair_design`` leaves constant nets alone, so they are released again
-for it to buffer their fan-out trees. ``repair_timing`` aims past zero by the
-placement margin, and detailed placement legalizes.
+flop of each root clock gate is then moved beside its gate, and the net
+between them is kept from repair, because the gate's clock pin is early and
+the enable, which opens one cycle ahead, only gets a cycle less the insertion
+delay. ``repair_design`` follows with 20% slew and capacitance margin, since
+the routed wires will be longer than the estimate. ``scan_en`` and
+``test_mode`` are constants under the functional case analysis and
+``repair_design`` leaves constant nets alone, so they are released again for it
+to size their trees. ``repair_timing`` aims past zero by the placement margin
+on the worst 20% of the violating endpoints, and detailed placement
+legalizes.
+
+CI runs the same stage with ``PLACE_MODE = global``: plain global placement,
+the chains and detailed placement, without timing-driven passes, repair or
+the global route. Its checks on constraints, macros and supplies then run in
+minutes, while timing and congestion come from the full stage.
 
 The reports are the worst paths of each group
 (``report_checks -path_delay max -group_path_count 20``), worst slack and total
@@ -344,7 +364,7 @@ through the installed procedure ``at_mean_arrival``.
      - 20 ns in and out, on reg_clk
      - 10 ns, on reg_clk
    * - ``scan_in``, ``scan_out``
-     - 0 ns, on clk (a whole cycle)
+     - 5.6 ns in and out, on clk
      - 10 ns, on clk
    * - Resets
      - 0 ns on their own clock, bounded to 12.5 ns, hold cut
@@ -357,7 +377,8 @@ through the installed procedure ``at_mean_arrival``.
 OpenSTA takes a slew limit only for the whole design, so the SRAM inputs are
 held by the design's 0.75 ns, half the standard cells' own limit. Sign-off
 lists those pins under ``[[timing.macro_pin]]``. The scan ports carry no data in
-functional mode and are held there to a whole cycle only.
+functional mode and take the allocation port's budget there, since they sit on
+the same clock.
 
 Scan
 ----

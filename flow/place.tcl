@@ -30,15 +30,69 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 set density 0.5
 global_placement -skip_io -density $density
 place_pins -hor_layers met3 -ver_layers {met2 met4}
-# Timing-driven passes are left out: at 115,000 instances each of their
-# virtual repairs took over ten minutes, and the repair after placement
-# sees the same paths.
-global_placement -density $density
 
-# CI stops at global placement, with no repair, so that the checks on
-# constraints, macros and supplies run in minutes.
+# Static nets
+# scan_en and test_mode reach every scan register and clock gate. Left whole,
+# the parasitic estimate of a net of 14,000 pins crawls through one huge tree
+# for each of its loads, which held repair_design for over 40 minutes. Both get
+# a plain two-level buffer tree here, by 100 um and then 1,000 um tiles, which
+# repair_design then sizes.
+proc split_by_tile {net tile master prefix} {
+    set block [ord::get_db_block]
+    set size [expr {round($tile * [$block getDbUnitsPerMicron])}]
+    set groups [dict create]
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        lassign [[$pin getInst] getLocation] x y
+        dict lappend groups "[expr {$x / $size}],[expr {$y / $size}]" $pin
+    }
+    set count 0
+    dict for {key pins} $groups {
+        set buffer [odb::dbInst_create $block $master "${prefix}_$count"]
+        set output [odb::dbNet_create $block "${prefix}_${count}_net"]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            $pin disconnect
+            $pin connect $output
+        }
+        $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        incr count
+    }
+    return $count
+}
+foreach port {scan_en test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [regexp {__buf_} [[[$pin getInst] getMaster] getName]]} {
+            set net [[[$pin getInst] findITerm X] getNet]
+        }
+    }
+    set leaves [split_by_tile $net 100 [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] ${port}_leaf]
+    set trunks [split_by_tile $net 1000 [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${port}_trunk]
+    puts "$port: $leaves leaf and $trunks trunk buffers"
+}
+global_connect
+
+# CI stops at global placement, without timing-driven passes or repair, so
+# that the checks on constraints, macros and supplies run in minutes.
 set place_mode full
 if {[info exists ::env(UQA_PLACE_MODE)]} { set place_mode $::env(UQA_PLACE_MODE) }
+
+# The full flow places timing-driven with a single reweighting, at 40%
+# overflow: each round repairs and rebuffers the whole design, about 45
+# minutes at 140,000 instances.
+if {$place_mode eq "global"} {
+    global_placement -density $density
+} else {
+    global_placement -timing_driven -density $density -timing_driven_net_reweight_overflow {40}
+}
 
 # Scan chains
 source flow/scan_chains.tcl
@@ -46,7 +100,8 @@ source flow/scan_chains.tcl
 # Root clock gates
 # Each root gate's enable comes straight from a flop, which is moved beside
 # the gate, because the gate's clock pin is early and leaves the enable a
-# cycle less the insertion delay. Detailed placement legalizes both.
+# cycle less the insertion delay. The net between them is kept from repair so
+# that no buffer comes after the flop. Detailed placement legalizes both.
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
     if {![string match */u_gate [$inst getName]]} continue
@@ -55,6 +110,7 @@ foreach inst [$block getInsts] {
         if {[$pin isOutputSignal] && [[$pin getInst] findITerm CLK] ne "NULL"} {
             lassign [$inst getLocation] x y
             [$pin getInst] setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+            $enable setDoNotTouch 1
             puts "placed [[$pin getInst] getName] beside [$inst getName]"
         }
     }
@@ -66,12 +122,13 @@ if {$place_mode ne "global"} {
     # because the routed wires will be longer than the estimate. Setup repair then
     # aims past zero by the placement margin, which covers the skew, wire and
     # legalization that this stage cannot see yet.
-    # The shift enable and test_mode stay constant here, so repair_design
-    # leaves their fan-out of about 14,000 scan flops alone: freed, their
-    # buffering held the repair for over 40 minutes. They are buffered with the
-    # clock tree, where the scan mode times them.
+    # The shift enable and test_mode are constants under the functional case
+    # analysis, and repair_design leaves constant nets alone. They are freed for
+    # the repair so that their trees are sized, then tied again.
     estimate_parasitics -placement
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $::setup_margin(place) -repair_tns 20
 }
 

@@ -331,9 +331,10 @@ result chains [expr {$chained == $scan_registers}] "$chained of $scan_registers 
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
     if {![string match */u_gate [$inst getName]]} continue
-    set pin [driver [[$inst findITerm GATE] getNet]]
+    set enable [[$inst findITerm GATE] getNet]
+    set pin [driver $enable]
     if {$pin eq "" || ![sequential [$pin getInst]]} {
-        result gates 0 "[$inst getName] enable not driven by a flop"
+        result gates 0 "[$inst getName] enable not driven straight by a flop"
         continue
     }
     lassign [$inst getLocation] gx gy

@@ -8,7 +8,7 @@ quantized error), and keeps a record per modem: error energy for MER, amplitude
 and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
 `uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
 
-![placed layout](runs/place.png)
+![globally placed layout, run r04](runs/place_global.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and records are in [doc/interface.rst](doc/interface.rst), and the
@@ -21,12 +21,14 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Equalizer throughput (`bench_eq_msym_s`) | at least 13.3 Msym/s | 13.34 | bench `test=workload`, signoff function run |
-| Capture overruns in the workload | 0 | 0 | bench `test=workload` |
-| Testbench | 11 runs pass | 11 of 11 | signoff `--only lock,design,bench,coverage,mutants` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | same run |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | same run |
+| Equalizer throughput (`bench_eq_msym_s`) | at least 13.3 Msym/s | 13.34 | r03, `test=workload` |
+| Capture overruns in the workload | 0 | 0 | r03, `test=workload` |
+| Testbench | every run passes | 12 of 12 | r03 (signoff function run) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r03 |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.9% branches | r03 |
 | Size after synthesis | about 40,000 instances (ceiling 80,000 cells) | 109,298 logic cells, 114,513 instances | r02 |
+| Floorplan | 1.5:1 at 46% | 3,302.8 x 2,195.0 um core at 46.0% | r04 |
+| Early sign-off (constraints, taps) | pass | pass | r04 |
 | Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | open | placement record |
 | Setup and hold at every corner, routed | no violation | not routed yet | |
 | Idle power ratio | at most 15% | not measured yet | |

@@ -35,3 +35,21 @@ table.
      - n/a
      - n/a
      - 770,542
+   * - r04 CI flow, global placement only
+     - 99ae263
+     - global placement, legalized, no repair
+     - not judged (slews up to 7 ns)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 868,044 (cells at floorplan)
+   * - r05 placement
+     - 160194c
+     - placement, repaired
+     - +0.023
+     - 0.0
+     - +0.307
+     - not read (estimate unfinished)
+     - not run
+     - 3,631,074 design, 50%

@@ -8,7 +8,7 @@ quantized error), and keeps a record per modem: error energy for MER, amplitude
 and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
 `uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
 
-![globally placed layout, run r04](runs/place_global.png)
+![placed layout, run r05](runs/place.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and records are in [doc/interface.rst](doc/interface.rst), and the
@@ -29,7 +29,7 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Size after synthesis | about 40,000 instances (ceiling 80,000 cells) | 109,298 logic cells, 114,513 instances | r02 |
 | Floorplan | 1.5:1 at 46% | 3,302.8 x 2,195.0 um core at 46.0% | r04 |
 | Early sign-off (constraints, taps) | pass | pass | r04 |
-| Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | open | placement record |
+| Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | +0.023 ns (TNS 0, hold +0.307 ns) | r05 |
 | Setup and hold at every corner, routed | no violation | not routed yet | |
 | Idle power ratio | at most 15% | not measured yet | |
 | Static IR drop | at most 3% per rail | not measured yet | |
@@ -43,8 +43,14 @@ top-level testbench (all runs pass), mutants and coverage, and the lane count
 (`LANES` = 4).
 
 Open: the size is far above the planned 40,000 instances (see r02, corrected
-planned size about 115,000), placement timing, and everything from the clock
-tree on. The block is not signed off.
+planned size about 115,000 instances), the congestion estimate at placement
+(r05), the capture read path that r05 found (SRAM data selected before a
+register, +0.023 ns), and everything from the clock tree on: scan shift
+simulation, routing, GDS and the whole sign-off run. The block is not signed
+off; only `signoff run` giving SIGNOFF PASS would sign it off.
+
+Figures come from the runs named in the table, at the commits their records
+give (r03 at c8caf1d, r04 at 99ae263, r05 at 160194c).
 
 ## Use
 

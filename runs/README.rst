@@ -50,6 +50,6 @@ table.
      - +0.023
      - 0.0
      - +0.307
-     - not read (estimate unfinished)
+     - 198,223 (met2 149,206)
      - not run
      - 3,631,074 design, 50%

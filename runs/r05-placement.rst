@@ -68,7 +68,34 @@ calls for. The electrical violations are on the root-gate enable nets
 (``eq_on``, ``csr_on``), a few scan inputs and one capture SRAM data input, and
 go to the clock-tree stage's repair.
 
-Not read here: the congestion estimate. The global route on this database was
-still in its extra iterations to remove overflow when this record was written,
-so there is no overflow figure yet. The picture (``place.png``) was drawn from
-``3_place.odb`` with the flow's own picture script.
+Congestion. The flow's own estimate (50 extra iterations) had not finished
+when this record was written, so the same database was routed globally with
+the flow's layer adjustments and three congestion iterations
+(``global_route -allow_congestion -congestion_iterations 3``)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            898072        367437           40.91%             9 /  1 / 13485
+   met2            912246        553554           60.68%             1 / 20 / 149206
+   met3            968284        412595           42.61%             7 /  2 / 12701
+   met4            622240        273217           43.91%             1 /  8 / 22831
+   Total          3400842       1606803           47.25%            18 / 31 / 198223
+
+The placement is not routable as it stands. Counting the first 20,000
+overflowing gcells of the congestion report in 500 um tiles (x to the right,
+y upward, origin at the die's south-west corner) puts them in the central band
+between x = 500 and 2,000 um::
+
+   y 2000-2500      2    372    415    217     12      0      0
+   y 1500-2000    259   3626   2838   4907   1423      0      0
+   y 1000-1500     49   1805   2125   1738    200      0      0
+   y  500-1000      0      1      3      7      0      1      0
+
+That is where ``u_eq``, ``u_resp``, ``u_sched`` and ``u_csr`` are packed at the
+target density of 0.5, while the east third of the central band (x above
+2,000 um) holds no cells at all (see the picture). The overflow is mostly on
+met2, which is derated by 39% for pin access. The next placement should spread
+the logic over the whole band (a lower target density, and the unit placement
+in data-flow order that the floorplan plan asks for, which would also shorten
+the capture read path above), and must show no overflow before detailed
+routing starts. The picture (``place.png``) was drawn from ``3_place.odb`` with
+the flow's own picture script.

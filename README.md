@@ -43,8 +43,9 @@ top-level testbench (all runs pass), mutants and coverage, and the lane count
 (`LANES` = 4).
 
 Open: the size is far above the planned 40,000 instances (see r02, corrected
-planned size about 115,000 instances), the congestion estimate at placement
-(r05), the capture read path that r05 found (SRAM data selected before a
+planned size about 115,000 instances), routability (global-route overflow of 198,223 on
+the placed database, mostly met2 in the crowded middle of the central band,
+r05), the capture read path that r05 found (SRAM data selected before a
 register, +0.023 ns), and everything from the clock tree on: scan shift
 simulation, routing, GDS and the whole sign-off run. The block is not signed
 off; only `signoff run` giving SIGNOFF PASS would sign it off.

@@ -65,5 +65,5 @@ Test command (CI runs it through `.ci/run`):
     make ci
 
 It runs `signoff run signoff/uqa.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its own checks, `signoff run --early` on the
+the flow through global placement with its own checks, `signoff run --early` on the
 placed database, and the floorplan check with its deliberately failing copy.

@@ -21,15 +21,16 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Equalizer throughput (`bench_eq_msym_s`) | at least 13.3 Msym/s | 13.34 | r03, `test=workload` |
-| Capture overruns in the workload | 0 | 0 | r03, `test=workload` |
-| Testbench | every run passes | 12 of 12 | r03 (signoff function run) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r03 |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.9% branches | r03 |
-| Size after synthesis | about 40,000 instances (ceiling 80,000 cells) | 109,298 logic cells, 114,513 instances | r02 |
-| Floorplan | 1.5:1 at 46% | 3,302.8 x 2,195.0 um core at 46.0% | r04 |
-| Early sign-off (constraints, taps) | pass | pass | r04 |
-| Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | +0.023 ns (TNS 0, hold +0.307 ns) | r05 |
+| Equalizer throughput (`bench_eq_msym_s`) | at least 13.3 Msym/s | 13.34 | r03 at c8caf1d, `test=workload` |
+| Capture overruns in the workload | 0 | 0 | r03 at c8caf1d, `test=workload` |
+| Testbench | every run passes | 12 of 12 | r03 at c8caf1d |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r03 at c8caf1d |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.9% branches | r03 at c8caf1d |
+| Size after synthesis | about 40,000 instances (ceiling 80,000 cells) | 109,298 logic cells, 114,513 instances | r02 at 4846797 |
+| Floorplan | 1.5:1 at 46% | 3,302.8 x 2,195.0 um core at 46.0% | r04 at 99ae263 |
+| Early sign-off (constraints, taps) | pass | pass | r04 at 99ae263, SDC fixed in 160194c |
+| Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | +0.023 ns (TNS 0, hold +0.307 ns) | r05 at 160194c |
+| Global-route overflow at placement | 0 before detailed routing | 198,223 | r05 at 160194c |
 | Setup and hold at every corner, routed | no violation | not routed yet | |
 | Idle power ratio | at most 15% | not measured yet | |
 | Static IR drop | at most 3% per rail | not measured yet | |

@@ -28,7 +28,7 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Coverage | 90% of lines and branches | 99.8% lines, 98.9% branches | r03 at c8caf1d |
 | Size after synthesis | about 40,000 instances (ceiling 80,000 cells) | 109,298 logic cells, 114,513 instances | r02 at 4846797 |
 | Floorplan | 1.5:1 at 46% | 3,302.8 x 2,195.0 um core at 46.0% | r04 at 99ae263 |
-| Early sign-off (constraints, taps) | pass | pass | r04 at 99ae263, SDC fixed in 160194c |
+| Early sign-off (constraints, taps) | pass | pass | r04; clean-clone CI run at 160194c |
 | Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | +0.023 ns (TNS 0, hold +0.307 ns) | r05 at 160194c |
 | Global-route overflow at placement | 0 before detailed routing | 198,223 | r05 at 160194c |
 | Setup and hold at every corner, routed | no violation | not routed yet | |

@@ -55,9 +55,15 @@ estimate_parasitics -global_routing
 # Timing repair
 # One incremental reroute follows both repairs, because each round of
 # rerouting takes several minutes at this size.
-repair_timing -setup -setup_margin $::setup_margin(grt) -repair_tns 0
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-reroute repair
+# UQA_GRT_TIMING_REPAIR=0 leaves both out, for a pass that is to reach the
+# layout whatever its timing; its record says so.
+if {![info exists ::env(UQA_GRT_TIMING_REPAIR)] || $::env(UQA_GRT_TIMING_REPAIR)} {
+    repair_timing -setup -setup_margin $::setup_margin(grt) -repair_tns 0
+    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+    reroute repair
+} else {
+    puts "grt: timing repair left out (UQA_GRT_TIMING_REPAIR=0)"
+}
 
 # Antennas
 # The SRAM views carry a gate area for each input, so nets into them are

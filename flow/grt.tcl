@@ -68,7 +68,17 @@ if {![info exists ::env(UQA_GRT_TIMING_REPAIR)] || $::env(UQA_GRT_TIMING_REPAIR)
 # Antennas
 # The SRAM views carry a gate area for each input, so nets into them are
 # repaired too.
+# The root-gate enables are kept from repair since placement, and the
+# antenna repair stops at a kept net, so they are freed for it alone.
+set kept {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept $net
+    }
+}
 repair_antennas -iterations 2 -ratio_margin 30
+foreach net $kept { $net setDoNotTouch 1 }
 check_placement -verbose
 check_antennas -report_file $out/reports/grt_antennas.txt
 

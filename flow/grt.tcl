@@ -78,28 +78,19 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 # Where the legalizer finds no site for some diodes, the repair stops with
-# the design half changed. Its diodes are then taken out and the repair runs
-# once more without the margin, and failing that the design goes on without
-# diodes and the antenna report shows what is left.
-proc remove_diodes {} {
+# the design half changed. Its diodes are then taken out, and the antenna
+# report shows what is left. The guides keep the diodes' pins, which the
+# detailed router only passes over.
+if {[catch {repair_antennas -iterations 2 -ratio_margin 30} message]} {
+    puts "grt: antenna repair stopped: $message"
     set removed 0
-    global_route -start_incremental
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ANTENNA_* [$inst getName]]} {
             odb::dbInst_destroy $inst
             incr removed
         }
     }
-    global_route -end_incremental
     puts "grt: $removed antenna diodes removed"
-}
-if {[catch {repair_antennas -iterations 2 -ratio_margin 30} message]} {
-    puts "grt: antenna repair stopped: $message"
-    remove_diodes
-    if {[catch {repair_antennas -iterations 1} message]} {
-        puts "grt: antenna repair without margin stopped: $message"
-        remove_diodes
-    }
 }
 foreach net $kept { $net setDoNotTouch 1 }
 check_placement -verbose

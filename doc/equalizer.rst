@@ -327,13 +327,35 @@ Storage
 SRAM reads
 ----------
 
-One capture read per slot fetches the symbol of the next slot: the address is
-driven in cycle ``S - 2`` and the delay line shifts the read data straight in at
-the end of cycle ``S - 1``, so the delay line entry 0 is the reader's register
-and no logic sits before it. ``cap_rd_en`` is high for that one cycle only,
-which leaves the port free for host reads in the other cycles. The read of
-symbol ``N - 1`` of pass 2, in slot ``2 N - 2``, is the last, and
-``half_release`` follows it.
+One capture read per slot fetches the symbol of the next slot. The read data
+of each capture SRAM go into a 24-bit register beside it, on the read port's
+clock ``capr_clk``, and the top selects among the four registers in the next
+cycle. The word therefore reaches the delay line two cycles after its address:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycle, ``S = 6``
+     - Cycle, ``S = 5``
+   * - ``cap_rd_en`` and the address driven, sampled by the SRAM at the end
+     - 3
+     - 2
+   * - Read data out of the SRAM, into the read register at the end
+     - 4
+     - 3
+   * - Selection, into delay line entry 0 at the end of the slot
+     - 5
+     - 4
+
+The address leaves in cycle ``S - 3`` (``CAPTURE_CYCLE`` is ``S - 4``, because
+``cap_rd_en`` is a register). The word thus enters the delay line at the slot's
+last edge, and no other part of the schedule sees the read latency.
+``cap_rd_en`` is high for one cycle a slot only, which leaves the port free for
+host reads in the other cycles. The read of symbol ``N - 1`` of pass 2, in slot
+``2 N - 2``, is the last, and ``half_release`` follows it at the end of that
+slot, after the word is in its register.
 
 Preamble words are read only when a training output needs a new one, at the
 first training symbol of each pass and whenever the store index
@@ -411,8 +433,9 @@ Unit testbench
 ``tests/unit/eq/run.sh`` builds ``tb_eq`` with Verilator into ``build/eq/`` at
 ``LANES`` = 4 and 5, with assertions on, and runs the vectors that
 ``tests/unit/eq/gen_vectors.py`` writes from the reference model. A small SRAM
-model returns read data only in the cycle after the address and noise in every
-other cycle. Every burst is compared bit for bit: all 32 final taps, the energy,
+model returns capture data only in the second cycle after the address, as the
+SRAM and its read register do, preamble data only in the cycle after it, and
+noise in every other cycle. Every burst is compared bit for bit: all 32 final taps, the energy,
 payload, count, IUC, SID and modem of the update, every decision in order,
 ``eq_cycles`` (also measured by the bench), ``eq_decisions``, the half release
 and the events. The vectors cover:

@@ -376,7 +376,7 @@ The floorplan has three bands, with data flowing from west to east.
   = 3,032 um), unmirrored, so that port 1's read data on the north side face the
   logic and port 0's write bus runs in the south channel from the capture writer
   at the west end. The write side runs on the 24.4 ns clock and can afford the
-  detour, and the read side has half a cycle.
+  detour, and the read side has half a cycle to a register beside each SRAM.
 * North band: the four record SRAMs in one row against the east edge, mirrored
   about the x axis, so that port 1's read data face south into the logic and port
   0's write bus runs in the north channel. That leaves a strip of about 160 um at
@@ -427,9 +427,13 @@ then priority encode). The allocation input arrives 5.6 ns into the cycle and
 leaves 12.5 - 5.6 = 6.9 ns, and ``alloc_ready`` has 6.9 ns, so both go straight to or
 from a flop. The receiver has 24.4 - 9.8 = 14.6 ns and the register port
 40 - 20 = 20 ns. SRAM read data leave the macro half a cycle after the rising edge,
-so they are registered before any logic. Every crossing and asynchronous input is
-bounded by ``set_max_delay -ignore_clock_latency`` of at most one core period
-(12.5 ns), with hold cut.
+so they are registered before any logic. The four capture SRAMs span about
+3,000 um of the south band, so each has a read-data register of its own beside
+it, and the selection among them follows in the next cycle. A capture read thus
+takes two cycles from address to data, for the equalizer and for host debug
+reads alike. Every crossing and asynchronous input is bounded by
+``set_max_delay -ignore_clock_latency`` of at most one core period (12.5 ns),
+with hold cut.
 
 Ping-pong length rule
 ---------------------

@@ -614,13 +614,16 @@ module uqa #(
   logic [3:0]  cap_csb1;
   logic [8:0]  cap_addr1;
   logic [31:0] cap_dout1 [4];
+  logic [23:0] cap_dout1_q [4];
   logic [1:0]  cap_select;
   logic [1:0]  cap_select_q;
+  logic [1:0]  cap_select_qq;
   logic        debug_issue;
   logic        debug_wait;
+  logic        debug_loaded;
 
   // the equalizer has the port, host debug reads take free cycles
-  assign debug_issue = capdbg_req && capr_on && !cap_rd_en && !debug_wait && !capdbg_ack;
+  assign debug_issue = capdbg_req && capr_on && !cap_rd_en && !debug_wait && !debug_loaded && !capdbg_ack;
   assign cap_select = cap_rd_en ? {cap_rd_half, cap_rd_addr[9]} : capdbg_addr[10:9];
   assign cap_addr1 = cap_rd_en ? cap_rd_addr[8:0] : capdbg_addr[8:0];
 
@@ -631,25 +634,34 @@ module uqa #(
     end
   end
 
-  // read data mux, selected one cycle late
+  // Each SRAM's read data go into a register of their own, clocked with the
+  // read port, and the selection follows in the next cycle. The four SRAMs
+  // span the die's width, and their wires alone fill most of the half cycle.
   always_ff @(posedge capr_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      cap_dout1_q[index] <= cap_dout1[index][23:0];
+    end
     cap_select_q <= cap_select;
+    cap_select_qq <= cap_select_q;
   end
 
-  assign cap_rd_data = cap_dout1[cap_select_q][23:0];
+  assign cap_rd_data = cap_dout1_q[cap_select_qq];
 
+  // debug read: address, SRAM data, selection, answer
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       debug_wait <= 1'b0;
+      debug_loaded <= 1'b0;
       capdbg_ack <= 1'b0;
     end else begin
       debug_wait <= debug_issue;
-      capdbg_ack <= debug_wait;
+      debug_loaded <= debug_wait;
+      capdbg_ack <= debug_loaded;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (debug_wait) begin
+    if (debug_loaded) begin
       capdbg_data <= cap_rd_data;
     end
   end

@@ -67,7 +67,7 @@ module uqa_eq #(
   localparam logic [2:0] ENERGY_CYCLE = 3'd2;
   localparam logic [2:0] HOLD_CYCLE = 3'd4;
   localparam logic [2:0] LAST_CYCLE = 3'(SLOT - 1);
-  localparam logic [2:0] CAPTURE_CYCLE = 3'(SLOT - 3);
+  localparam logic [2:0] CAPTURE_CYCLE = 3'(SLOT - 4);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -354,7 +354,9 @@ module uqa_eq #(
     end
   end
 
-  // capture reads, one symbol a slot for the slot after
+  // Capture reads, one symbol a slot for the slot after. The address leaves in
+  // cycle S - 3 because the word takes two edges to arrive, one in the SRAM
+  // and one in the read register beside it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_rd_en <= 1'b0;
@@ -399,7 +401,7 @@ module uqa_eq #(
     end
   end
 
-  // delay line, read data go straight into entry 0
+  // delay line, entry 0 behind the selection of the four read registers
   always_ff @(posedge clk) begin
     if (slot_end) begin
       delay_line[0] <= cap_rd_data;

@@ -55,9 +55,12 @@ module tb_eq;
 
   always #5 clk = ~clk;
 
-  // SRAM read behaviour: data valid only in the cycle after the address
+  // SRAM read behaviour: preamble data valid only in the cycle after the
+  // address, capture data only in the second cycle after it (the SRAM, then
+  // the read register beside it)
   logic [23:0] capture [2][1024];
   logic [31:0] preamble [256];
+  logic [23:0] cap_word = '0;
   logic        cap_valid = 1'b0;
   logic        pre_valid = 1'b0;
   int unsigned scramble = 32'h1234567;
@@ -67,7 +70,12 @@ module tb_eq;
     cap_valid <= cap_rd_en;
     pre_valid <= pre_rd_en;
     if (cap_rd_en) begin
-      cap_rd_data <= capture[cap_rd_half][cap_rd_addr];
+      cap_word <= capture[cap_rd_half][cap_rd_addr];
+    end else begin
+      cap_word <= scramble[31:8];
+    end
+    if (cap_valid) begin
+      cap_rd_data <= cap_word;
     end else begin
       cap_rd_data <= scramble[23:0];
     end

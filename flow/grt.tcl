@@ -78,10 +78,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 # Where the legalizer finds no site for some diodes, the repair stops with
-# the design half changed. Its diodes are then taken out, and the antenna
-# report shows what is left. The guides keep the diodes' pins, which the
-# detailed router only passes over.
-if {[catch {repair_antennas -iterations 2 -ratio_margin 30} message]} {
+# its diodes placed in part and the global routes gone. The diodes are then
+# taken out and the design is routed again, and the antenna report shows what
+# is left. UQA_GRT_ANTENNAS=0 leaves the repair out, for a pass that is to
+# reach the layout whatever its antennas; its record says so.
+if {[info exists ::env(UQA_GRT_ANTENNAS)] && !$::env(UQA_GRT_ANTENNAS)} {
+    puts "grt: antenna repair left out (UQA_GRT_ANTENNAS=0)"
+} elseif {[catch {repair_antennas -iterations 2 -ratio_margin 30} message]} {
     puts "grt: antenna repair stopped: $message"
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -91,6 +94,8 @@ if {[catch {repair_antennas -iterations 2 -ratio_margin 30} message]} {
         }
     }
     puts "grt: $removed antenna diodes removed"
+    detailed_placement
+    global_route -allow_congestion -congestion_iterations 10
 }
 foreach net $kept { $net setDoNotTouch 1 }
 check_placement -verbose

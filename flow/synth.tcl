@@ -3,6 +3,18 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays
+# An array written at several elements in one cycle (a shift register, a tap
+# set) becomes one register per element here. Left to the memory passes in
+# synth, neighbouring elements merge into wide words that keep the first
+# element's name, so that gd[1][16] held gd[5][0] and the sign-off comparison
+# with the RTL paired the wrong flops. Arrays with one write port and tables go
+# back to their read and write ports for the stock path.
+memory_collect
+memory_map t:\$mem_v2 r:WR_PORTS>1 %i
+memory_unpack
+opt_clean
+
 # Coarse synthesis, every module kept so that cells keep their unit's name
 set synth_args $::env(SYNTH_ARGS)
 synth -run :fine

@@ -353,7 +353,7 @@ module uqa_resp (
   // of 12 steps rotate them once around, one forming the group delays from the
   // phases and the other subtracting the mean from the levels.
   logic [15:0]        amp   [12];
-  logic [15:0]        gd    [12];
+  logic [10:0]        gd    [12];
   logic [15:0]        phase [12];
   logic               amp_shift;
   logic signed [16:0] level_offset;
@@ -399,13 +399,15 @@ module uqa_resp (
       for (int i = 0; i < 11; i++) begin
         gd[i] <= gd[i+1];
       end
-      gd[11] <= 16'($signed(delay_term[17:7]));
+      gd[11] <= delay_term[17:7];
     end
   end
 
+  // A group delay has 11 significant bits. It is held at that width and
+  // sign-extended here, so that no flop stores a copy of the sign.
   for (genvar k = 0; k < 12; k++) begin : g_result
     assign resp_amp[16*k +: 16]   = amp[k];
-    assign resp_gd[16*k +: 16]    = gd[k];
+    assign resp_gd[16*k +: 16]    = 16'($signed(gd[k]));
     assign resp_phase[16*k +: 16] = phase[k];
   end
 

@@ -6,7 +6,7 @@
 
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
-FLOW_ENV := TMPDIR=/tmp TERM=xterm
+FLOW_ENV := TMPDIR=/tmp TERM=xterm UQA_FLOW_DIR=$(FLOW_DIR)
 OPENROAD := $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit
 ORFS := $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS)

@@ -131,7 +131,12 @@ Synthesis
 ---------
 
 ORFS synthesizes ``rtl/*.sv`` through the slang front end with our own script,
-``flow/synth.tcl``, which is the stock sequence with the clock-gate pass added.
+``flow/synth.tcl``, which is the stock sequence with the clock-gate pass added
+and one step ahead of the memory passes: an array written at several elements
+in one cycle (a shift register, a tap set) becomes one flop per element. Left
+to the memory passes, neighbouring elements of ``u_resp``'s group delays and
+phases merged into 64-bit words named after their first element, and sign-off's
+comparison with the RTL paired the wrong flops.
 The settings are chosen for speed, because synthesis decides what the slow
 corner can reach:
 

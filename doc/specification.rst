@@ -370,6 +370,30 @@ macro area over 0.46. With 2.47 mm2 of SRAM (eight 683.1 x 416.5 um macros and o
 479.8 x 397.5 um) and about 0.55 mm2 of cells, that is near 6.6 mm2, about 3,140 by
 2,090 um. The outline is fixed at RTL freeze.
 
+RTL freeze is declared at the commit that carries this paragraph, with the RTL of
+commit 301f799. Synthesis of that RTL gives 109,273 counted cells (114,486
+instances), 0.87 mm2 of cells after scan replacement and 2.47 mm2 of SRAM, so
+the frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core, 1.5:1 at 46% utilization
+     - 3,305.56
+     - 2,195.04
+     - 7,255,836
+   * - Die (core plus a routing margin of 61 to 63 um on each side)
+     - 3,427.92
+     - 2,320.16
+     - 7,953,323
+
+Any later RTL change needs a reason from a report, a review or a failing test,
+given in its commit.
+
 The floorplan has three bands, with data flowing from west to east.
 
 * South band: the four capture SRAMs in one row (4 x 683 um + five 60 um channels

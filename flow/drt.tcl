@@ -11,6 +11,7 @@ detailed_route -output_drc $out/reports/drt_violations.rpt -output_maze $out/rep
     -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 42 \
     -droute_end_iter $::env(UQA_DRT_END_ITER) -verbose 1
 write_db $out/5_2_route.odb
+puts "drt: $out/5_2_route.odb written"
 
 check_antennas -report_file $out/reports/drt_antennas.txt
 

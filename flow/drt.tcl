@@ -7,8 +7,8 @@ read_sdc constraints/uqa_func.sdc
 
 # The end iteration bounds the run where the router stops converging; the
 # remaining violations are then reported, not hidden.
-detailed_route -output_drc $out/reports/drt_violations.rpt -output_maze $out/reports/drt_maze.log \
-    -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 42 \
+# The layers are the stage's routing layers, met1 to met4.
+detailed_route -output_drc $out/reports/drt_violations.rpt -or_seed 42 \
     -droute_end_iter $::env(UQA_DRT_END_ITER) -verbose 1
 write_db $out/5_2_route.odb
 puts "drt: $out/5_2_route.odb written"

@@ -1,5 +1,5 @@
 # Layout picture of a GDS in KLayout batch mode:
-#   klayout -zz -rd gds=FILE -rd png=FILE [-rd width=PIXELS] -r flow/layout_picture.py
+#   klayout -zz -rd gds=FILE -rd png=FILE [-rd width=PIXELS] [-rd layers=68/20,69/20] -r flow/layout_picture.py
 import os
 
 import pya
@@ -14,6 +14,18 @@ view.load_layout(gds, 0)
 if os.path.exists(lyp):
     view.load_layer_props(lyp)
 view.max_hier()
+
+# Only the named layers are shown, so that the grid and fill do not hide the wires
+shown = globals().get("layers", "")
+if shown:
+    wanted = set(shown.split(","))
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        name = f"{node.source_layer}/{node.source_datatype}"
+        node.visible = name in wanted
+        view.set_layer_properties(layers, node)
+        layers.next()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -403,18 +403,29 @@ for pin access than on a dense block: layer adjustments of 0.30 on met1, 0.20
 on met2 and 0.05 on met3 and met4. The wire from each clock port to its root
 buffer spans half the die and is buffered every 400 um first. Global routing
 runs ten congestion rounds and carries on with whatever overflow is left, so
-that the first pass reaches the end. Electrical repair, setup repair of the worst endpoint
+that the first pass reaches the end. Setup repair of the worst endpoint
 and hold repair use the global-route parasitics, and one incremental reroute
 follows them. The clock nets lose the tree builder's double-spacing rule before
 global routing: in this congestion the router lifted those rules a few nets at
 a time and started its rounds again after each batch, for over 20 minutes and
-407 nets without an end. Antenna repair runs two rounds with a 30% ratio margin; the SRAM
-inputs are covered because the SRAM LEF copies carry a gate area.
+407 nets without an end. Electrical repair runs on the placement estimate
+ahead of routing, because on the routed estimate each new repeater reroutes its
+region. Antenna repair runs two rounds with a 30% ratio margin; the SRAM
+inputs are covered because the SRAM LEF copies carry a gate area. The kept
+root-gate enable nets are freed for it alone, since it stops at a kept net.
+Where the legalizer finds no site for some diodes (``DPL-0036``, 25 of about
+10,000 in r08), the repair stops and leaves no global routes, so the stage takes
+its diodes out and routes again. Two switches let a pass reach the layout
+whatever its timing or antennas: ``UQA_GRT_TIMING_REPAIR=0`` and
+``UQA_GRT_ANTENNAS=0``. r08 used both, and its record says so. In r08 the one
+incremental reroute after the timing repairs had not ended after 80 minutes at
+an overflow of 46,000, which is one more reason to remove the overflow first.
 
 Detailed route and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Detailed routing stays on met1 to met4 with a fixed seed. Its end iteration
+Detailed routing stays on met1 to met4, the stage's routing layers (the
+router refuses layer options of its own), with a fixed seed. Its end iteration
 (``DRT_END_ITER`` in ``flow.mk``) bounds a run that does not converge, and the
 violations left are reported in ``reports/drt_violations.rpt``. The database is
 written before OpenRCX extraction, which drops the router's patches. Fill cells

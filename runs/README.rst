@@ -71,3 +71,12 @@ table.
      - 46,731 (met2 36,341)
      - not run
      - 3,805,961 design after the clock tree, 52%
+   * - r08 third pass, to GDS and the whole sign-off run
+     - 4a507e3 (netlist), 211b586 (placement to scan hold), bda78b4 and 8aa6920 (routing)
+     - GDS; global route without timing or antenna repair, detailed route stopped after two iterations; sign-off FAIL, 10 checks in ``signoff/pending``
+     - -3.150 at sign-off (func, ss); -0.778 after the clock tree
+     - -973.6 at sign-off (func, ss)
+     - -3.312 at sign-off (func and scan, ss)
+     - 46,216 (met2 35,547)
+     - 312,324 router violations
+     - 3,808,972 design after the clock tree, 53%

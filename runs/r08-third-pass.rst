@@ -170,7 +170,8 @@ No pending list existed when it ran. Every failing check now stands in
    * - Function
      - gatesim
      - ``test=scan`` stops at command 17 on both netlists, from every start
-     - not found yet; the RTL passes
+     - not found yet; the RTL passes, also from three random starts (Verilator
+       with ``--x-initial unique``)
 
 Passed: lock, design, bench, size, coverage, structure, equiv, mutants,
 placement, power, parasitics, corners, grid, exceptions, constrained, sdc, ir,

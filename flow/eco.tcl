@@ -36,16 +36,23 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+# New and resized cells keep a site free on each side, so that they block no
+# access point of a neighbour's pin (DRT-1231 in r15's first ECO run)
+set moved {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } elseif {![$inst isFixed]} {
+        lappend moved $inst
     }
 }
+puts "eco: [llength $moved] new or resized cells"
+foreach inst $moved { dpl::set_padding_inst $inst 1 1 }
 detailed_placement {*}$::legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -68,39 +75,112 @@ global_route -end_incremental -allow_congestion
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the edits did not touch, next to a new or moved cell (r15's first ECO:
-# a reset pin in u_sched). That net loses its wires too, and the route runs
-# again.
-proc route_eco {} {
+# a reset pin in u_sched). That net and the nets of the cells around the pin
+# lose their wires, and the route runs again. Where the route ends with
+# violations, the nets that the report names and those of the cells under
+# each violation are routed again, at most three times.
+proc destroy_wires {nets} {
+    set count 0
+    dict for {name net} $nets {
+        if {[$net getSigType] ni {SIGNAL CLOCK RESET}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+proc nets_near {xl yl xh yh} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {2 * $dbu}]
+    set box [odb::new_Rect [expr {int($xl * $dbu) - $margin}] [expr {int($yl * $dbu) - $margin}] \
+        [expr {int($xh * $dbu) + $margin}] [expr {int($yh * $dbu) + $margin}]]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {![$box overlaps [$inst getBBox]]} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL"} { dict set nets [$net getName] $net }
+        }
+    }
+    return $nets
+}
+
+proc report_nets {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {-> kind name} [regexp -all -inline {(net|iterm):(\S+)} $line] {
+                if {$kind eq "net"} {
+                    set net [$block findNet $name]
+                } else {
+                    set pin [$block findITerm $name]
+                    set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+                }
+                if {$net ne "NULL"} { dict set nets [$net getName] $net }
+            }
+        } elseif {[regexp {bbox = \( ([-\d.]+), ([-\d.]+) \) - \( ([-\d.]+), ([-\d.]+) \)} $line -> xl yl xh yh]} {
+            set nets [dict merge $nets [nets_near $xl $yl $xh $yh]]
+        }
+    }
+    close $handle
+    return $nets
+}
+
+proc route_eco {tag} {
     global out
     set block [ord::get_db_block]
+    set report $out/reports/eco_violations_$tag.rpt
+    set cleanups 0
     for {set attempt 1} {$attempt <= 20} {incr attempt} {
-        set log $out/logs/eco_route_$attempt.log
-        if {![catch {tee -file $log [list detailed_route -output_drc $out/reports/eco_violations.rpt \
+        set log $out/logs/eco_route_${tag}_$attempt.log
+        file delete $report
+        if {[catch {tee -file $log [list detailed_route -output_drc $report \
                 -or_seed 42 -droute_end_iter $::env(UQA_DRT_END_ITER) -verbose 1]} message]} {
-            return
+            set handle [open $log]
+            set text [read $handle]
+            close $handle
+            if {![regexp {Pin (\S+) does not have access point} $text -> name]} {
+                error "eco: detailed_route stopped: $message"
+            }
+            set pin [$block findITerm $name]
+            if {$pin eq "NULL"} { set pin [$block findITerm [string map {\\ {}} $name]] }
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "eco: $message, and no net found for $name" }
+            set bbox [[$pin getInst] getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            set nets [nets_near [expr {[$bbox xMin] / double($dbu)}] [expr {[$bbox yMin] / double($dbu)}] \
+                [expr {[$bbox xMax] / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]]
+            dict set nets [[$pin getNet] getName] [$pin getNet]
+            puts "eco: $name had no access point, [destroy_wires $nets] nets around it are routed again"
+            continue
         }
-        set handle [open $log]
-        set text [read $handle]
-        close $handle
-        if {![regexp {Pin (\S+) does not have access point} $text -> name]} {
-            error "eco: detailed_route stopped: $message"
+        set violations 0
+        if {[file exists $report]} {
+            set handle [open $report]
+            set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+            close $handle
         }
-        set pin [$block findITerm $name]
-        if {$pin eq "NULL"} { set pin [$block findITerm [string map {\\ {}} $name]] }
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "eco: $message, and no net found for $name" }
-        set wire [[$pin getNet] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "eco: $name had no access point, its net [[$pin getNet] getName] is routed again"
+        puts "eco: route $tag attempt $attempt ends with $violations violations"
+        if {$violations == 0} return
+        if {[incr cleanups] > 3} break
+        puts "eco: [destroy_wires [report_nets $report]] nets at the violations are routed again"
     }
-    error "eco: the router still stops after 20 attempts"
+    error "eco: the route $tag does not end clean, see $report"
 }
-route_eco
+route_eco edits
 
-# Rerouted long nets can break the antenna rules again
-for {set round 1} {$round <= 3} {incr round} {
+# Rerouted long nets can break the antenna rules again. r15's first ECO run
+# went from 183 nets to 24, 8 and 2 in three rounds, so five are allowed.
+for {set round 1} {$round <= 5} {incr round} {
     if {[check_antennas -report_file $out/reports/eco_antennas_$round.txt] == 0} break
     repair_antennas -iterations 1 -ratio_margin 30
-    route_eco
+    route_eco antennas_$round
 }
 check_antennas -report_file $out/reports/eco_antennas.txt
 write_db $out/5_3_eco.odb

@@ -66,6 +66,14 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getName] $net }
     }
 }
+
+# ECO_REROUTE=all routes every net again along its guides, in place of only
+# the changed ones, where a partial reroute does not end clean
+if {$::env(UQA_ECO_REROUTE) eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK RESET}} { dict set changed [$net getName] $net }
+    }
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -104,12 +104,15 @@ proc nets_near {xl yl xh yh} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set margin [expr {2 * $dbu}]
-    set box [odb::new_Rect [expr {int($xl * $dbu) - $margin}] [expr {int($yl * $dbu) - $margin}] \
-        [expr {int($xh * $dbu) + $margin}] [expr {int($yh * $dbu) + $margin}]]
+    set xl [expr {int($xl * $dbu) - $margin}]
+    set yl [expr {int($yl * $dbu) - $margin}]
+    set xh [expr {int($xh * $dbu) + $margin}]
+    set yh [expr {int($yh * $dbu) + $margin}]
     set nets [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
-        if {![$box overlaps [$inst getBBox]]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $xl || [$box xMin] > $xh || [$box yMax] < $yl || [$box yMin] > $yh} continue
         foreach pin [$inst getITerms] {
             set net [$pin getNet]
             if {$net ne "NULL"} { dict set nets [$net getName] $net }

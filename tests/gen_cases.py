@@ -82,6 +82,7 @@ ECHO = {0: 1.0, 2: 0.1}
 PRECURSOR = {-1: 0.08 - 0.03j, 0: 1.0, 3: 0.05j}
 NEAR_ECHO = {0: 1.0, 1: 0.12j}
 TWO_ECHOES = {0: 1.0, 4: -0.08, 7: 0.05 + 0.03j}
+STRONG_ECHO = {0: 1.0, 1: 0.44 + 0.55j}
 
 LEVELS = {0: (-4, 4), 1: (-6, -2, 2, 6), 2: (-7, -5, -3, -1, 1, 3, 5, 7), 3: (-7, -5, -3, -1, 1, 3, 5, 7)}
 SYMBOL_ENERGY = {0: 32, 1: 40, 2: 42, 3: 42}
@@ -575,7 +576,8 @@ def run_channels():
         (25, 0x0525, 9, FLAT, 0.95, -0.2),
         (26, 0x0526, 6, ECHO, 1.0, 0.1),
     ]
-    entries = [(modem, sid, 1 << iuc) for modem, sid, iuc, _, _, _ in plan + later]
+    strong = [(modem, 0x0600 + modem, 5, STRONG_ECHO, 2.0, 0.3 if modem % 2 else -0.3) for modem in range(27, 37)]
+    entries = [(modem, sid, 1 << iuc) for modem, sid, iuc, _, _, _ in plan + later + strong]
     s.setup([5, 6, 9], entries, main_tap=6)
     s.start_traffic()
     s.filler(4)
@@ -607,9 +609,23 @@ def run_channels():
     s.filler(10)
     s.drain([modem for modem, _, _, _, _, _ in later])
 
+    # The echo term's negated product takes b[1] times the main tap's imaginary
+    # part. A strong complex echo on a high input level makes b[1] large against
+    # the main tap, so that an error in one partial product moves the ratio.
+    s.note("strong complex echo at delay 1")
+    s.resume()
+    s.filler(3)
+    for modem, sid, iuc, channel, gain, phase in strong:
+        burst = s.place(modem, iuc, minislots, channel, 30.0, gain, phase)
+        s.offer(burst, max(0, burst.start_index - 40))
+        s.complete(burst)
+        assert s.model.last_response["echo"] == 1, modem
+    s.filler(10)
+    s.drain([modem for modem, _, _, _, _, _ in strong])
+
     s.note("records, MER and flat group delay")
     s.check_counters()
-    for modem, _, _, _, _, _ in plan + later:
+    for modem, _, _, _, _, _ in plan + later + strong:
         s.check_record(modem)
     for modem, mod in modulations:
         words = s.model.record(modem)

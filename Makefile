@@ -7,10 +7,11 @@ THREADS ?= 8
 
 -include flow.mk
 
-.PHONY: help test function early ci signoff own-checks eq-cells
+.PHONY: help test function proofs early ci signoff own-checks eq-cells
 
 help:
 	@echo "make test      bench, mutants and lock through signoff (CI's function part)"
+	@echo "make proofs    proofs that surviving mutants change no output, each with its bad input"
 	@echo "make ci        everything CI runs: test, the flow through placement, early sign-off, floorplan check"
 	@echo "make synth | floorplan | place | cts | grt | drt | finish   flow stages (see doc/flow.rst)"
 	@echo "make signoff   the flow to GDS, the whole sign-off run and the project's own checks"
@@ -22,6 +23,11 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 test: function
+
+# Mutants that the check leaves undecided, proved here against the original
+# (verification document, Mutants that survive)
+proofs:
+	tests/proofs/run.sh
 
 # Constraints and taps on the placed database
 early: place

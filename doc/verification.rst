@@ -130,7 +130,10 @@ preamble and its MER says nothing about the block.
 
 The channels are flat, ``1 + 0.1 z^-2`` (the echo of the design review), a
 precursor channel ``(0.08 - 0.03j) z + 1 + 0.05j z^-3``, ``1 + 0.12j z^-1`` and
-``1 - 0.08 z^-4 + (0.05 + 0.03j) z^-7``.
+``1 - 0.08 z^-4 + (0.05 + 0.03j) z^-7``. The last phase of ``channels`` adds a
+strong echo, ``1 + (0.44 + 0.55j) z^-1``, at a gain of 2. That gives a large
+``b[1]`` against the main tap, so the reflection ratio moves with a single partial
+product of the echo term (mutant 6 under Mutants that survive).
 
 Outcomes decided by construction
 --------------------------------
@@ -278,9 +281,9 @@ Runs
    * - ``channels``
      - 320-symbol bursts of QPSK, 16-QAM and 64-QAM on ``1 + 0.1 z^-2`` and on the
        precursor channel, a flat channel at main tap 6, then a flat channel and an
-       echo at main tap 8
-     - Records bit-exact, MER of every burst above 27 dB, group delay of the flat
-       channels within 1/8 symbol in all 12 bins
+       echo at main tap 8, then ten QPSK bursts on the strong echo at delay 1
+     - Records bit-exact, MER of every burst before the strong echo above 27 dB,
+       group delay of the flat channels within 1/8 symbol in all 12 bins
      - Equalizer, response, R5, C1, C2
    * - ``scan``
      - Scan mode: ``test_mode`` 1, all clocks in phase at 50 ns. Bursts of two modems,
@@ -399,23 +402,89 @@ Not checked
 Mutants that survive
 --------------------
 
-Sign-off's ``mutants`` check on the RTL of e016921 (the r15 RTL, 4 threads)
-caught 26 of the 30 drawn in the design and 20 of 20 in control, and passes its
-bars. Four survive, and no better test exists for them yet:
+Sign-off's ``mutants`` check on the RTL of e016921 (the r15 RTL) left four
+survivors: 6, 10, 11 and 29. The figures below come from
+``signoff run signoff/uqa.toml --only lock,design,bench,coverage,mutants -j 3
+--out build/signoff/function`` on commit 12b61f1, whose RTL is that of e016921.
+It caught 28 of the 30 drawn in the design (one of them by a hung run) and 20 of
+20 in control, and passes its bars.
 
-* 6, the shared multiplier's Booth negate stuck at 0 (``uqa_resp_booth``). The
-  response unit's own testbench (``tests/unit/resp``) catches it, but the
-  top-level runs never give that digit a negative partial product whose sign
-  reaches a record.
-* 10, the CORDIC's ``active`` stuck at 1 in its ``done`` term. A proof with
-  ``sat -tempinduct`` from an all-zero start (induction length 1) shows that ``count`` holds its last
-  value only while ``active`` is set, so the mutant cannot change an output. The
-  check's own equivalence proof did not decide it.
-* 11, bit 5 of the slicer's ``error_imag_q`` inverted. It also survives on the
-  RTL of ac67679. The runs' MER figures are not sensitive enough to one bit of
-  the quantized error's imaginary part.
-* 29, a Booth digit's ``two`` term in a lane multiplier stuck at 1. Its
-  equivalence proof ran out of time on ac67679.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 22 30
+
+   * - Mutant
+     - Change
+     - Check on 12b61f1
+     - Own answer
+   * - 6
+     - The shared multiplier's Booth negate stuck at 0 in digit 1's ``minus``
+       (``uqa_resp_booth``)
+     - Caught by ``channels``
+     - Strong-echo phase of ``channels`` (854164a)
+   * - 10
+     - The CORDIC's ``active`` stuck at 1 in its ``done`` term
+     - Survivor
+     - Proved equivalent (``make proofs``)
+   * - 11
+     - Bit 5 of the slicer's ``error_imag_q`` inverted at the flop output
+     - Survivor
+     - None decided
+   * - 29
+     - ``~bits[0]`` stuck at 1 in the ``two`` term of digit 5 of a lane multiplier
+       (``uqa_eq_mult``, 18 by 13 bits)
+     - Proved equivalent
+     - Proved equivalent (``make proofs``)
+
+Mutant 6 changes the negated echo product ``b_im[d] w_im[p]`` by (2m + 1)
+times 4, where m is 0, ``b_im[d]`` or twice it, as digit 1 of ``w_im[p]``
+selects. In the other runs ``b[d]`` is small, so the echo term ``c`` moves by
+about an LSB at most and the reflection ratio rarely changes. The strong echo
+of ``channels`` gives ``b_im[1]`` of 5,100 to 5,600, and the system model with
+the fault changes word 5 of records 27, 29 and 31 by one LSB. The bench fails on
+exactly those three reads (steps 333, 397 and 461).
+
+The check's own proof of mutant 29 stops after a fixed CPU time. It proved the
+mutant in two of the three runs made on this RTL and left it a survivor in the
+third, which ran beside another job, so the mutant can come back. The term only
+changes for the digit ``101``, where ``one`` is set and takes priority.
+
+``tests/proofs/run.sh`` (``make proofs``) builds a miter of the module against a
+copy in which Yosys's ``mutate`` changes the cell that the check names, found by
+its type and source position, and ABC's PDR decides it from a start of zeros
+with any inputs (asynchronous resets act at the clock edge). Each proof has a
+bad input, a mutant of the same expression that does change an output, which
+must give a counterexample. A proof that is not decided within 300 s fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 16 30 16
+
+   * - Mutant
+     - Module
+     - Verdict
+     - Bad input
+     - Verdict
+   * - 10
+     - ``uqa_resp_cordic``
+     - Proved, about 20 s
+     - The count compare of the same term stuck at 1
+     - Differs in frame 2
+   * - 29
+     - ``uqa_eq_mult``
+     - Proved, about 10 s
+     - ``~bits[2]`` of the other product term stuck at 1
+     - Differs in frame 0
+
+Mutant 11 has neither a test nor a decided proof. The copies do differ inside
+``uqa_eq`` in the first slot of every burst (Faults the ports cannot show), so a
+miter needs about 14 cycles of the equalizer's schedule to show that no output
+changes. After ABC's register correspondence 8,418 flops remain, and signal
+correspondence over up to 8 frames merges fewer than 50 more. Yosys's
+``equiv_induct`` with 14 steps, on ``uqa_eq`` with its lanes and feedback terms
+cut out, did not finish its first step in 28 minutes, and ``equiv_simple`` with
+14 steps reported the tap registers unproven before it was stopped. These
+attempts are not kept as checks, and the mutant is counted as a survivor.
 
 Faults the ports cannot show
 ----------------------------
@@ -431,8 +500,12 @@ against it.
   inverted output also feeds that hold path, so the stored bit toggles at every
   held edge. At four lanes the register is loaded in cycle 4 of a slot and read in
   cycle 0 of the next, after exactly one held edge, and the two inversions cancel.
-  The error, its quantization and the energy are therefore exact for any input.
-  At five lanes it is read in the cycle right after its load, with no held edge
+  The first slot of a burst is the exception. Its cycle-0 load follows the check
+  state, any number of held edges after the last decision, so the update
+  pipelines' error registers and the clipped error can differ from the original's
+  there. That slot's tap updates read data masked to zero, which makes the step
+  zero for any error, and its energy load is off, so no output changes. At five
+  lanes it is read in the cycle right after its load, with no held edge
   between, and the fault would show. The bench cannot set ``LANES``, so this is a question for the equalizer's
   design, not for its stimulus: the fault is invisible only because of the slot
   length.

@@ -407,7 +407,9 @@ survivors: 6, 10, 11 and 29. The figures below come from
 ``signoff run signoff/uqa.toml --only lock,design,bench,coverage,mutants -j 3
 --out build/signoff/function`` on commit 12b61f1, whose RTL is that of e016921.
 It caught 28 of the 30 drawn in the design (one of them by a hung run) and 20 of
-20 in control, and passes its bars.
+20 in control, and passes its bars. The same command on c07acaf, with the same
+RTL and bench, caught 27 of 30 and 20 of 20, because its proof of mutant 29 ran
+out of time.
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +447,8 @@ the fault changes word 5 of records 27, 29 and 31 by one LSB. The bench fails on
 exactly those three reads (steps 333, 397 and 461).
 
 The check's own proof of mutant 29 stops after a fixed CPU time. It proved the
-mutant in two of the three runs made on this RTL and left it a survivor in the
-third, which ran beside another job, so the mutant can come back. The term only
+mutant in two of the four runs made on this RTL and left it a survivor in the
+two that ran beside another job, so the mutant can come back. The term only
 changes for the digit ``101``, where ``one`` is set and takes priority.
 
 ``tests/proofs/run.sh`` (``make proofs``) builds a miter of the module against a

@@ -34,7 +34,7 @@ early: place
 	$(SIGNOFF) --early build/flow/3_place.odb -j $(THREADS) --out build/signoff/early
 
 # CI: the function checks, then the flow through global placement with its checks
-ci: function
+ci: function proofs
 	$(MAKE) PLACE_MODE=global ci-flow check-floorplan check-floorplan-fault
 
 # The whole sign-off run on the final block, then the project's own checks.

@@ -23,10 +23,21 @@ proc eco_report {tag} {
 }
 eco_report before
 
+proc pin_nets {inst} {
+    set pairs {}
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        lappend pairs [[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $pairs
+}
+
 # Cells before the edits
 set before [dict create]
+set connections [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set connections [$inst getName] [pin_nets $inst]
 }
 
 # Repairs
@@ -66,6 +77,30 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getName] $net }
     }
 }
+
+# Pin swaps and removed buffers move a net to other pins of cells that stay
+# where they were: their old wires would short the pins that they now reach
+# (the likely cause of 185 shorts and a DRT-1231 stop in r16's first ECO
+# runs). Every net on a pin
+# whose net changed, and every net of a removed cell, is routed again too.
+set swapped 0
+dict for {name pairs} $connections {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        set now [pin_nets $inst]
+        if {$now eq $pairs} continue
+        set names [concat [dict values $pairs] [dict values $now]]
+    } else {
+        set names [dict values $pairs]
+    }
+    incr swapped
+    foreach net_name $names {
+        if {$net_name eq ""} continue
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET}} { dict set changed $net_name $net }
+    }
+}
+puts "eco: $swapped cells removed or connected to other nets"
 
 # ECO_REROUTE=all routes every net again along its guides, in place of only
 # the changed ones, where a partial reroute does not end clean

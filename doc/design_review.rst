@@ -290,3 +290,13 @@ check that shows the fix and what is still open.
        pin after global placement (4151e93).
      - r15: -0.90 ns on 37 endpoints after global route; function checks on
        the RTL of e016921
+   * - I9
+     - serious
+     - r15's ECO route stopped on DRT-1231 (a reset pin without access point)
+       and its retry in the same session left 161 shorts and spacing
+       violations; r16's first ECO run left 185 the same way.
+     - The ECO route runs in sessions of its own and starts again from the
+       repaired database, with the stopping pin's nets unrouted
+       (``flow/eco_route.sh``); nets moved to other pins by pin swaps and the
+       nets of removed cells are rerouted too (f8129d7).
+     - r16: 0 router violations after the ECO and after each antenna round

@@ -46,7 +46,8 @@ files all carry new dates, reruns only what changed.
      - ``flow/drt.tcl``
      - ``build/flow/5_2_route.odb``, router violations, extracted timing
    * - ``eco``
-     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - ``flow/extract.tcl``, ``flow/eco.tcl``, ``flow/eco_route.sh``,
+       ``flow/eco_route.tcl``
      - ``build/flow/5_3_eco.odb``, the fast corner's SPEF of the routed
        database, slack before the repairs, router violations and antennas
    * - ``finish``
@@ -710,11 +711,24 @@ The ECO stage fixes what is left on the routed database. It extracts the fast
 corner in a session of its own (the detailed-route stage has extracted the slow
 one), reads both SPEFs and repairs electrical misses, setup without new
 buffers and then hold, to a margin of 0.05 ns. Only new and resized cells may
-move in legalization, since the others are locked around it. Every net with a
-new, moved or resized cell on it loses its wires, and the incremental global
-route and a detailed route take them again. Rerouted nets can break the
-antenna rules, so up to three rounds of antenna repair and routing follow. Its first run (r15) left 161 router violations after a stopped route (DRT-1231),
-because the retry starts from the partial wiring of the stopped one.
+move in legalization, since the others are locked around it, and they keep a
+site free on each side. Every net with a new, moved or resized cell on it
+loses its wires, and so does every net that a pin swap or a removed buffer
+has moved to other pins, since its old wires would reach a pin of another
+net. The incremental global route then writes ``5_3_eco_placed.odb``.
+
+The detailed route runs in OpenROAD sessions of its own
+(``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped
+about 20% into its first iteration on a reset pin without access point
+(DRT-1231), at a flop in ``u_sched`` that the ECO had not touched. A second
+``detailed_route`` in the same session then leaves shorts that no iteration
+repairs (161 on r15, 185 on r16), so the next session starts again from
+the repaired database, with the stopping pin's net and the nets of every cell
+within 2 um of it unrouted. After a clean route, each round of antenna repair
+writes its database and the next session routes it. Up to five rounds run;
+r16 went from 183 antenna nets to 24, 1, 2, 1 and 1, and the last one is
+left to sign-off. ``ECO_REROUTE=all`` reroutes every net along its guides
+instead, an option that was tried on r16 and not used.
 
 Fill cells
 (``fill_8`` down to ``fill_1``, no decap) close the rows, and the final

@@ -14,9 +14,9 @@ LABEL, PIN = 5, 16
 
 # Edges and layers of the signal pins (the floorplan's bands)
 PIN_RULES = [
-    (r"rx_.*|alloc_.*", "west", {"met3"}),
+    (r"rx_.*|alloc_.*|clk|rst_n", "west", {"met3"}),
     (r"reg_.*", "north", {"met2", "met4"}),
-    (r"clk|rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "east", {"met3"}),
+    (r"test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "east", {"met3"}),
 ]
 GRID_LAYERS = {"met4", "met5"}
 OBSTRUCTED = ("met1", "met2", "met3", "met4")

@@ -272,8 +272,12 @@ check that shows the fix and what is still open.
      - moderate
      - ``make signoff`` and ``make views`` have never run as targets from a
        clean checkout.
-     - Not fixed yet: no routed database of the current netlist exists.
-     - open
+     - r16 ran ``make signoff`` in a new worktree whose build folder began
+       empty that session (the ECO and finish stages were changed and rerun
+       during the run), and ``make views`` on its final database.
+     - r16: the whole sign-off run ends SIGNOFF FAIL (slack, clocks,
+       electrical, antenna, drc, record); every view is written, and the model-timing
+       check of the views fails (runs/r16-eco.rst)
    * - I8
      - serious
      - r13 after global route: 361 endpoints fail setup (-2.84 ns). Most start

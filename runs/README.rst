@@ -143,3 +143,12 @@ table.
      - 255 after the clock tree, 252 after repair (placement estimate 16)
      - see the record
      - 3,709,715 design placed, 51%
+   * - r16 ECO route in sessions of its own, first whole sign-off run on the current RTL
+     - e016921 (RTL), 4151e93 (stages to detailed route), f8129d7 (ECO), 2e8a178 (finish, sign-off)
+     - every stage at closure settings, from an empty build folder; ECO, fill, GDS, whole sign-off run
+     - as r15 to detailed route; -0.788 at sign-off (ss, func, 8 endpoints)
+     - as r15 to detailed route; -2.768 at sign-off
+     - +0.109 at sign-off (ff, func; met at every corner in both modes)
+     - as r15
+     - SIGNOFF FAIL (slack, clocks, electrical, antenna, drc, record; see the record)
+     - 3,709,715 design placed, 51%

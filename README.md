@@ -8,7 +8,7 @@ quantized error), and keeps a record per modem: error energy for MER, amplitude
 and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
 `uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
 
-![routed layout, run r08 (met1 to met4)](runs/r08-layout.png)
+![routed layout, run r16 (met1 to met4)](runs/r16-layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and records are in [doc/interface.rst](doc/interface.rst), and the
@@ -36,16 +36,18 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Hold after the clock tree, func and scan | no violation | +0.046 ns (func), +0.069 ns (scan); -0.073 ns after global route | r15 |
 | Global-route overflow | 0 before detailed routing | 255 after the clock tree, 252 after repair (met3 124, met4 99, met2 29), 25 of the 27 reported tiles along the preamble SRAM's top; r13 208; r09 89,178 | r15; r13; r09 |
 | Placed setup slack | no worse than -0.63 ns | -1.735 ns (TNS -6.1, hold +0.375), repaired to the measured margin of 1.40 ns with the fitted wire RC | r15 |
-| Gate-level runs on the synthesized netlist (sign-off `gatesim`, first half) | every run passes | 12 of 12 from all four starts (final netlist not built) | r09, synthesis of b5e623c |
-| Detailed-route violations | 0 | 0 after ten iterations (39 minutes, 7.33 m of wire); extracted setup at ss -0.128 ns on 4 endpoints (TNS -0.295), hold -0.104 ns; 186 antenna nets. The first ECO run fixed setup, hold and slew on the extracted corners but left 161 router violations after a stopped route (DRT-1231) | r15 |
-| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; gatesim, rtl, crossings, routing, antenna, drc, lvs, slack, clocks, electrical fail, each in `signoff/pending` | r08, checkout of bda78b4 |
-| RTL against the netlist (sign-off `rtl`) | pass | fails on r08's trial netlist (register naming, and the capture registers that it lacks); passes on a synthesized netlist of 301f799 (13,835 of 13,900 proved, the rest over 64 random runs) | r08; synthesis of 301f799 |
+| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes from all four starts on both netlists; the check itself reported FAIL only because `signoff/pending` still held a row for it, now removed | r16 whole sign-off run |
+| Detailed-route violations | 0 | 0 after ten iterations (43 minutes, 7.33 m of wire), and 0 after the ECO route and each of its five antenna rounds; sign-off `routing` passes | r16 |
+| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL. slack (setup -0.788 ns on 8 endpoints), clocks (port skew 0.570 ns, clock-pin slew at tt), electrical (131 slew misses) and antenna (1 net) fail, each listed in `signoff/pending`. drc and record failed too; their details were not read before the run's machine was replaced, and r17 repeats the run. Every other check passes, and gatesim, rtl, crossings, lvs and routing failed only on stale pending rows | r16 (f8129d7 and the finish stage of 2e8a178) |
+| Setup and hold at sign-off, both modes, every corner | no violation | setup -0.788 ns at ss in mode func on 8 of 28,582 endpoints (the `u_eq` lanes' tap sums, from `tap_select`); hold met everywhere (worst +0.109 ns at ff, func); 47 of 48 slack items pass | r16 whole sign-off run |
+| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | port skew of clk 0.570 ns (1 of 82 port registers); 116 of 13,970 clock pins over 150 ps at tt (worst 285 ps) | r16 whole sign-off run |
+| RTL against the netlist (sign-off `rtl`) | pass | passes on r16's final netlist (42,402 compare points, 61 of them on 20,000 random cycles) | r16 |
 | Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r08 |
 | Control outputs known after reset (four-state) | all known | all known | r08, routed netlist |
 | Idle power ratio | at most 15% | 7.95% | r08, routed database |
 | RC correlation | within 10% for 90% of nets over 100 um | 79.3% with the fitted per-layer table (a miss; 0.0% with the kit's), median -0.9% | r08's routed database, fit of 85d09f9 (record "r08 database, wire RC fit and stage margins") |
 | Stage margins | no endpoint over its stage margin fails | 734 endpoints on r08's stage lists (a miss; global route ran without timing repair); with the measured margins on r08's routed database timed in each stage's view, 182 (place and clock tree; none at global route) | r08; record "r08 database, wire RC fit and stage margins" |
-| Static IR drop | at most 3% per rail | 0.41% (7.41 mV) with feeds at the strap ends on the die edge | r09 record, sign-off `power,ir` on r08's routed database |
+| Static IR drop | at most 3% per rail | 0.45% (8.05 mV) on VDD and 0.45% on VSS, with feeds at the strap ends on the die edge | r16 whole sign-off run (`ir`) |
 
 ## Closed and open
 
@@ -104,21 +106,31 @@ with the SRAM tops 1.3 um into a global-route tile (r14 found that 0.8 um put
 the top-edge pins across a tile edge). r15 on that RTL ends global routing at
 -0.90 ns on 37 endpoints, hold -0.07 ns and an overflow of 252.
 
-Open: the 37 setup endpoints after global route (the `u_eq` lanes' tap sums
-and products, the slicer's output sum); the overflow of 252, most of it along
-the preamble SRAM's top edge; about 285 slew misses after antenna repair and 5
-antenna nets, left to the ECO stage (flow/eco.tcl), whose first run on r15 left
-161 router violations after a stopped route; the clock trees' insertion delay (clk 9.7 to 11.7 ns at ss,
-group means 1.0 ns apart, against 10.5 ns and 0.2 ns); the hold delay cells
-that scan mode puts on functional crossings from `rx_clk`; the antenna nets and hold on the routed database; the final netlist and the
-whole sign-off run on it; the RC correlation (79.3%,
-target 90%) and the stage margins; and `make signoff` and `make views` from a
-clean checkout, which have not run. The size is far above the planned 40,000
-instances (corrected planned size about 110,000): most of the excess comes from
-the synthesis recipe's area script, which maps adder trees to NAND gates. The
-block is not signed off; only `signoff run` giving SIGNOFF PASS would sign it
-off, and `signoff/pending` still gives r08's sign-off figures, with notes from
-the later runs.
+r16 rebuilds r15 from an empty build folder and repeats its figures exactly
+up to the detailed route. Its ECO stage now routes in OpenROAD sessions of its
+own (runs/r16-eco.rst): a stop on DRT-1231 restarts from the repaired
+database with the stopping pin's nets unrouted, and nets moved by pin swaps or
+removed buffers are rerouted too. The ECO route and its five antenna rounds all
+ended at 0 router violations, and the first whole sign-off run on the current
+RTL ran on r16's GDS (`make signoff` in a new worktree with an empty build
+folder). LVS, routing, gatesim on the final netlist, rtl, crossings, IR and
+every function check pass.
+
+Open: setup at ss in mode func (-0.788 ns on 8 endpoints in the `u_eq` lanes,
+where the ECO's own extraction had shown +0.083 ns before its reroute); the
+capture SRAMs' read-data wire buffers (131 slew misses at ss, worst 1.515 ns);
+the clock trees (port skew of clk 0.570 ns against 0.5, clock-pin slew at tt
+on 116 pins, insertion 9.7 to 11.7 ns and group means 1.0 ns apart against
+10.5 and 0.2 ns); one antenna net after five rounds; the drc and record results of r16 (not read); the hold delay cells that
+scan mode puts on functional crossings from `rx_clk`; the overflow of 252
+before detailed routing; the RC correlation and stage margins on the final
+database; `make views` ran on r16 but its model-timing check fails (views
+record below); mutant 11 has no decided proof. The own checks (`make own-checks`) of r16 were not read either. The size is far above the
+planned 40,000 instances (corrected planned size about 110,000): most of the
+excess comes from the synthesis recipe's area script, which maps adder trees
+to NAND gates. The block is not signed off; only `signoff run` giving SIGNOFF
+PASS would sign it off. `signoff/pending` lists every open check with r16's
+figure and cause.
 
 Figures come from the runs named in the table, at the commits their records
 give (r03 at c8caf1d, r04 at 99ae263, r05 at 160194c, r06 from the placement of
@@ -129,7 +141,9 @@ and the stages of 9e27603; r10 with that synthesis and the stages of 8da2b9b;
 r11 on r09's placement with the clock-tree stage of d6aae6d; r12 with the RTL
 of ac67679 and the stages of d6a9e27; r13 with that RTL and the stages of
 03e5918; r14 with that RTL and the stages of 2d3acf7; r15 with the RTL of
-e016921 and the stages of 4151e93).
+e016921 and the stages of 4151e93; r16 with that RTL, the stages of 4151e93
+through detailed routing, the ECO stage of f8129d7, the finish stage and the
+whole sign-off run of 2e8a178).
 
 ## Use
 

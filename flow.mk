@@ -39,7 +39,7 @@ CTS_HASH := $(call hash,flow/corners.py flow/layer_rc_fit.tcl flow/setup_corners
 GRT_HASH := $(call hash,flow/grt.tcl,$(CTS_HASH) $(GRT_ADJUST) $(GRT_TIMING_REPAIR) $(GRT_ANTENNAS))
 DRT_HASH := $(call hash,flow/drt.tcl,$(GRT_HASH) $(DRT_END_ITER))
 ECO_REROUTE ?= changed
-ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh,$(DRT_HASH) $(ECO_REROUTE))
+ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,$(DRT_HASH) $(ECO_REROUTE))
 FINISH_HASH := $(call hash,flow/finish.tcl flow/gds.sh,$(ECO_HASH))
 
 .PHONY: tech synth floorplan place cts grt drt eco finish views closure-settings check-floorplan check-floorplan-fault ci-flow flow-checks
@@ -125,6 +125,13 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/drt.$(DRT_HASH)
 	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 || \
 		(tail -20 $(FLOW_DIR)/logs/eco.log; exit 1)
 	UQA_DRT_END_ITER=$(DRT_END_ITER) $(FLOW_ENV) flow/eco_route.sh $(FLOW_THREADS)
+	for corner in slow fast; do \
+		UQA_EXTRACT_DB=5_3_eco.odb UQA_EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl \
+			> $(FLOW_DIR)/logs/extract_eco_$$corner.log 2>&1 & \
+	done; wait
+	test -s $(FLOW_DIR)/5_3_eco_slow.spef && test -s $(FLOW_DIR)/5_3_eco_fast.spef
+	$(OPENROAD) flow/eco_check.tcl > $(FLOW_DIR)/logs/eco_check.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/eco_check.log; exit 1)
+	cat $(FLOW_DIR)/reports/eco_final.txt
 	touch $@
 
 # Fill cells, final database, netlist, DEF and GDS

@@ -41,12 +41,19 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
-# Electrical first, then setup without new buffers, then hold. Only new and
-# resized cells may move in legalization: the rest are locked around it.
+# Electrical first, then setup without new buffers, then hold. Hold repair
+# must keep the setup slack: r16 let it take setup slack, and sign-off found
+# the lane tap sums at -0.788 ns after the ECO had shown +0.083 ns.
+# Only new and resized cells may move in legalization: the rest are locked
+# around it.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.05
+eco_report repaired
+report_checks -path_delay max -group_path_count 10 -format end > $out/reports/eco_setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -format end > $out/reports/eco_hold_ends.txt
+report_checks -path_delay max -fields {slew cap input fanout} -digits 3 > $out/reports/eco_setup_path.txt
 # New and resized cells keep a site free on each side, so that they block no
 # access point of a neighbour's pin (DRT-1231 in r15's first ECO run)
 set moved {}

@@ -47,6 +47,9 @@ foreach inst [$block getInsts] {
 # Only new and resized cells may move in legalization: the rest are locked
 # around it.
 global_route -start_incremental
+if {$::env(UQA_ECO_CLOCK)} {
+    source flow/eco_clock.tcl
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05

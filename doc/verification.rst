@@ -409,7 +409,9 @@ survivors: 6, 10, 11 and 29. The figures below come from
 It caught 28 of the 30 drawn in the design (one of them by a hung run) and 20 of
 20 in control, and passes its bars. The same command on c07acaf, with the same
 RTL and bench, caught 27 of 30 and 20 of 20, because its proof of mutant 29 ran
-out of time.
+out of time. The check alone on d6b8a22 (``--only mutants -j 3``, again the same
+RTL and bench) took 389 s, caught 28 of 30 and 20 of 20, proved mutant 29 and
+left 10 and 11 as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +432,9 @@ out of time.
      - Proved equivalent (``make proofs``)
    * - 11
      - Bit 5 of the slicer's ``error_imag_q`` inverted at the flop output
+       (``uqa_eq_slicer``, the ``$dff`` of line 131)
      - Survivor
-     - None decided
+     - Proved equivalent (``make proofs``)
    * - 29
      - ``~bits[0]`` stuck at 1 in the ``two`` term of digit 5 of a lane multiplier
        (``uqa_eq_mult``, 18 by 13 bits)
@@ -456,7 +459,9 @@ copy in which Yosys's ``mutate`` changes the cell that the check names, found by
 its type and source position, and ABC's PDR decides it from a start of zeros
 with any inputs (asynchronous resets act at the clock edge). Each proof has a
 bad input, a mutant of the same expression that does change an output, which
-must give a counterexample. A proof that is not decided within 300 s fails.
+must give a counterexample. A proof that is not decided within its bound fails.
+The bound is 300 s, and 900 s for the error path of mutant 11, which runs ABC's
+register correspondence before PDR.
 
 .. list-table::
    :header-rows: 1
@@ -477,16 +482,55 @@ must give a counterexample. A proof that is not decided within 300 s fails.
      - Proved, about 10 s
      - ``~bits[2]`` of the other product term stuck at 1
      - Differs in frame 0
+   * - 11
+     - ``uqa_eq_slicer`` and six ``uqa_eq_update`` pipelines, under the rules
+       below
+     - Proved, about 225 s
+     - The same bit stuck at 0
+     - Differs in frame 6
+   * - 11
+     - The rules, on ``uqa_eq``
+     - Proved, about 1 s
+     - The state test that clears one update mask bit at the start of a burst
+       stuck at 1
+     - Broken in frame 176
 
-Mutant 11 has neither a test nor a decided proof. The copies do differ inside
-``uqa_eq`` in the first slot of every burst (Faults the ports cannot show), so a
-miter needs about 14 cycles of the equalizer's schedule to show that no output
-changes. After ABC's register correspondence 8,418 flops remain, and signal
-correspondence over up to 8 frames merges fewer than 50 more. Yosys's
+A miter of the whole equalizer does not decide mutant 11. The copies differ
+inside ``uqa_eq`` in the first slot of every burst (Faults the ports cannot
+show), so such a miter needs about 14 cycles of the equalizer's schedule to show
+that no output changes. After ABC's register correspondence 8,418 flops remained,
+and signal correspondence over up to 8 frames merged fewer than 50 more. Yosys's
 ``equiv_induct`` with 14 steps, on ``uqa_eq`` with its lanes and feedback terms
 cut out, did not finish its first step in 28 minutes, and ``equiv_simple`` with
-14 steps reported the tap registers unproven before it was stopped. These
-attempts are not kept as checks, and the mutant is counted as a survivor.
+14 steps reported the tap registers unproven before it was stopped.
+
+We therefore prove it in two parts, both in ``tests/proofs/error_path.sv``. The
+first is a miter of the slicer and the six update pipelines as the equalizer
+connects them (``uqa_eq_error_path``). Its inputs are free, but they must keep
+three rules. An error is loaded two cycles after a decision, with no decision in
+the cycle between, except in the first slot of a burst. While the pipelines hold
+an error loaded in a first slot, the data that they registered is zero. No
+energy is summed from a square formed while such an error was held. Once a rule
+is broken, every output of the wrapper reads 0 in both copies, so the miter
+counts only the runs that keep the rules. PDR proves it in about 225 s after
+register correspondence. Without that step PDR was still at frame 5 after 300 s.
+
+The second part proves on the original ``uqa_eq``, from a start of zeros and with
+all its inputs free, that the slicer and the pipelines always see inputs that
+keep the rules, with ``slot_now.init`` as the first slot (``uqa_eq_error_env``).
+PDR decides this in about a second.
+
+The two parts make the equivalence, by an argument that is written here and not
+checked by a tool. Nothing else in the equalizer reads the slicer's error or the
+pipelines' registers. The outputs of the error path are registers, so they depend
+only on the inputs of earlier cycles. If both equalizers agree up to a cycle, the
+mutated error path has seen inputs that keep the rules, so its outputs agree in
+that cycle, and so does the rest of the equalizer in the next one.
+
+The rules are not idle. With the data rule left out, a one-lane version of the
+miter gives a counterexample in frame 3, which is the first slot's error reaching
+a step. The bad input of the rules, a mask bit that keeps its value into the first
+slot, breaks the data rule after a burst and a new start.
 
 Faults the ports cannot show
 ----------------------------
@@ -510,7 +554,8 @@ against it.
   lanes it is read in the cycle right after its load, with no held edge
   between, and the fault would show. The bench cannot set ``LANES``, so this is a question for the equalizer's
   design, not for its stimulus: the fault is invisible only because of the slot
-  length.
+  length. ``make proofs`` proves that it changes no output at four lanes
+  (Mutants that survive).
 * The enable of the equalizer's ``feedback_imag`` accumulator stuck at 1
   (``uqa_eq.sv``). It then also adds the feedback products of the tap groups
   outside 1 to 4, whose taps and symbols are tied to zero, and keeps adding while

@@ -26,7 +26,7 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Equalizer throughput (`bench_eq_msym_s`) | at least 13.3 Msym/s | 13.34 | r03 at c8caf1d, `test=workload` |
 | Capture overruns in the workload | 0 | 0 | r03 at c8caf1d, `test=workload` |
 | Testbench | every run passes | 17 of 17 items | function checks on the RTL of e016921 |
-| Mutants | 26 of 30, 14 of 20 in control | pass: 28 of 30 caught on 12b61f1 and 27 on c07acaf, 6 now by `channels`; 10 survives but `make proofs` shows it cannot change an output; 11, one bit of the slicer's quantized error, survives with no decided proof; 29 is proved by `make proofs` and by the check when its time limit allows (not on c07acaf), listed in doc/verification.rst; control 20 of 20 caught, 3 equivalent | function checks on the RTL of e016921 |
+| Mutants | 26 of 30, 14 of 20 in control | pass: 28 of 30 caught on 12b61f1 and d6b8a22, 27 on c07acaf, 6 now by `channels`; 10 survives but `make proofs` shows it cannot change an output; 11, one bit of the slicer's quantized error, survives the check but `make proofs` shows it cannot change an output; 29 is proved by `make proofs` and by the check when its time limit allows (not on c07acaf), listed in doc/verification.rst; control 20 of 20 caught, 3 equivalent | function checks on the RTL of e016921 |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.9% branches | r03 at c8caf1d; clean-clone CI at 4f11a9a |
 | Size after synthesis | about 40,000 instances (ceiling 80,000 cells) | 102,631 counted cells, 107,523 instances (freeze: 109,273 and 114,486) | r15, RTL of e016921; freeze at 301f799 |
 | Frozen outline | 1.5:1 at 46% | core 3,305.56 x 2,195.04 um (7,255,836 um2), die 3,427.92 x 2,320.16 um (7,953,323 um2) | floorplan of 301f799 |
@@ -125,7 +125,7 @@ on 116 pins, insertion 9.7 to 11.7 ns and group means 1.0 ns apart against
 scan mode puts on functional crossings from `rx_clk`; the overflow of 252
 before detailed routing; the RC correlation and stage margins on the final
 database; `make views` ran on r16 but its model-timing check fails (views
-record below); mutant 11 has no decided proof. The own checks (`make own-checks`) of r16 were not read either. The size is far above the
+record below). The own checks (`make own-checks`) of r16 were not read either. The size is far above the
 planned 40,000 instances (corrected planned size about 110,000): most of the
 excess comes from the synthesis recipe's area script, which maps adder trees
 to NAND gates. The block is not signed off; only `signoff run` giving SIGNOFF

@@ -39,11 +39,12 @@ CTS_HASH := $(call hash,flow/corners.py flow/layer_rc_fit.tcl flow/setup_corners
 GRT_HASH := $(call hash,flow/grt.tcl,$(CTS_HASH) $(GRT_ADJUST) $(GRT_TIMING_REPAIR) $(GRT_ANTENNAS))
 DRT_HASH := $(call hash,flow/drt.tcl,$(GRT_HASH) $(DRT_END_ITER))
 ECO_REROUTE ?= changed
-# ECO_CLOCK=1 gives register clock pins over the clock slew limit buffers of
-# their own (flow/eco_clock.tcl)
-ECO_CLOCK ?= 0
-ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
-	$(DRT_HASH) $(ECO_REROUTE) $(ECO_CLOCK))
+# ECO_ELECTRICAL=1 gives register clock pins over the clock slew limit
+# buffers of their own (flow/eco_clock.tcl), and mends the slew misses that
+# repair_design leaves (flow/eco_slew.tcl)
+ECO_ELECTRICAL ?= 0
+ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
+	$(DRT_HASH) $(ECO_REROUTE) $(ECO_ELECTRICAL))
 FINISH_HASH := $(call hash,flow/finish.tcl flow/gds.sh,$(ECO_HASH))
 
 .PHONY: tech synth floorplan place cts grt drt eco finish views closure-settings check-floorplan check-floorplan-fault ci-flow flow-checks
@@ -126,7 +127,7 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/drt.$(DRT_HASH)
 	rm -f $(STAMPS)/eco.*
 	UQA_EXTRACT_DB=5_2_route.odb UQA_EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl \
 		> $(FLOW_DIR)/logs/extract_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/extract_fast.log; exit 1)
-	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) UQA_ECO_CLOCK=$(ECO_CLOCK) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 || \
+	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) UQA_ECO_ELECTRICAL=$(ECO_ELECTRICAL) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 || \
 		(tail -20 $(FLOW_DIR)/logs/eco.log; exit 1)
 	UQA_DRT_END_ITER=$(DRT_END_ITER) $(FLOW_ENV) flow/eco_route.sh $(FLOW_THREADS)
 	for corner in slow fast; do \

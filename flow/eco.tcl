@@ -47,8 +47,9 @@ foreach inst [$block getInsts] {
 # Only new and resized cells may move in legalization: the rest are locked
 # around it.
 global_route -start_incremental
-if {$::env(UQA_ECO_CLOCK)} {
+if {$::env(UQA_ECO_ELECTRICAL)} {
     source flow/eco_clock.tcl
+    source flow/eco_slew.tcl
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering

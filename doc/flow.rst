@@ -730,6 +730,17 @@ r16 went from 183 antenna nets to 24, 1, 2, 1 and 1, and the last one is
 left to sign-off. ``ECO_REROUTE=all`` reroutes every net along its guides
 instead, an option that was tried on r16 and not used.
 
+Hold repair keeps the setup slack (no ``-allow_setup_violations``), and the
+stage ends by extracting its routed database at both corners and timing it
+(``flow/eco_check.tcl``, ``reports/eco_final.txt``). On r17 that gave setup
+-0.058 ns and hold +0.040 ns, where r16's sign-off had found -0.788 ns.
+``ECO_ELECTRICAL=1`` adds two steps ahead of the repairs: clock buffers for
+register clock pins over the typical-corner clock slew limit
+(``flow/eco_clock.tcl``), and larger drivers or extra buffers for the slew
+misses that ``repair_design`` leaves (``flow/eco_slew.tcl``). On r17 they made
+setup -0.501 ns and left a new slew miss, so they are off by default
+(runs/r17-eco.rst).
+
 Fill cells
 (``fill_8`` down to ``fill_1``, no decap) close the rows, and the final
 database, DEF and netlist are written. ``flow/gds.sh`` streams the DEF to GDS in

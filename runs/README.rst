@@ -152,3 +152,12 @@ table.
      - as r15
      - SIGNOFF FAIL (slack, clocks, electrical, antenna, drc, record; see the record)
      - 3,709,715 design placed, 51%
+   * - r17 sign-off on the detailed route; ECO hold order and electrical steps
+     - c812c16 (stages to detailed route), 04bef9d and 97bc889 (ECO)
+     - stages to detailed route as r16; two ECO runs; drc, slack, electrical and clocks of sign-off on the detailed-route database
+     - -0.128 at sign-off before the ECO; -0.058 after the ECO (own extraction; -0.501 with the electrical steps)
+     - -0.099 after the ECO (own extraction)
+     - +0.040 after the ECO (own extraction)
+     - as r16
+     - no whole sign-off run; drc passes every item on the detailed-route database
+     - as r16

@@ -38,7 +38,7 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Placed setup slack | no worse than -0.63 ns | -1.735 ns (TNS -6.1, hold +0.375), repaired to the measured margin of 1.40 ns with the fitted wire RC | r15 |
 | Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes from all four starts on both netlists; the check itself reported FAIL only because `signoff/pending` still held a row for it, now removed | r16 whole sign-off run |
 | Detailed-route violations | 0 | 0 after ten iterations (43 minutes, 7.33 m of wire), and 0 after the ECO route and each of its five antenna rounds; sign-off `routing` passes | r16 |
-| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL. slack (setup -0.788 ns on 8 endpoints), clocks (port skew 0.570 ns, clock-pin slew at tt), electrical (131 slew misses) and antenna (1 net) fail, each listed in `signoff/pending`. drc and record failed too; their details were not read before the run's machine was replaced, and r17 repeats the run. Every other check passes, and gatesim, rtl, crossings, lvs and routing failed only on stale pending rows | r16 (f8129d7 and the finish stage of 2e8a178) |
+| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL. slack (setup -0.788 ns on 8 endpoints), clocks (port skew 0.570 ns, clock-pin slew at tt), electrical (131 slew misses) and antenna (1 net) fail, each listed in `signoff/pending`. drc and record failed too; their details were not read before the run's machine was replaced. r17 (no whole sign-off run) judged its detailed-route database: drc passes every item there, and setup is -0.128 ns before the ECO and -0.058 ns after it on the flow's own extraction (runs/r17-eco.rst). Every other check passes, and gatesim, rtl, crossings, lvs and routing failed only on stale pending rows | r16 (f8129d7 and the finish stage of 2e8a178) |
 | Setup and hold at sign-off, both modes, every corner | no violation | setup -0.788 ns at ss in mode func on 8 of 28,582 endpoints (the `u_eq` lanes' tap sums, from `tap_select`); hold met everywhere (worst +0.109 ns at ff, func); 47 of 48 slack items pass | r16 whole sign-off run |
 | Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | port skew of clk 0.570 ns (1 of 82 port registers); 116 of 13,970 clock pins over 150 ps at tt (worst 285 ps) | r16 whole sign-off run |
 | RTL against the netlist (sign-off `rtl`) | pass | passes on r16's final netlist (42,402 compare points, 61 of them on 20,000 random cycles) | r16 |

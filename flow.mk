@@ -8,6 +8,8 @@ FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
 FLOW_ENV := TMPDIR=/tmp TERM=xterm UQA_FLOW_DIR=$(FLOW_DIR)
 OPENROAD := $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit
+# OpenROAD on the stage folder $(1)
+openroad_in = TMPDIR=/tmp TERM=xterm UQA_FLOW_DIR=$(1) openroad -no_init -threads $(FLOW_THREADS) -exit
 ORFS := $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS)
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/sky130hd/uqa/base
@@ -39,15 +41,22 @@ CTS_HASH := $(call hash,flow/corners.py flow/layer_rc_fit.tcl flow/setup_corners
 GRT_HASH := $(call hash,flow/grt.tcl,$(CTS_HASH) $(GRT_ADJUST) $(GRT_TIMING_REPAIR) $(GRT_ANTENNAS))
 DRT_HASH := $(call hash,flow/drt.tcl,$(GRT_HASH) $(DRT_END_ITER))
 ECO_REROUTE ?= changed
-# ECO_ELECTRICAL=1 gives register clock pins over the clock slew limit
-# buffers of their own (flow/eco_clock.tcl), and mends the slew misses that
-# repair_design leaves (flow/eco_slew.tcl)
-ECO_ELECTRICAL ?= 0
+# ECO_ELECTRICAL names the electrical steps of the ECO ahead of repair_design:
+# clock gives register clock pins over the clock slew limit buffers of their
+# own (flow/eco_clock.tcl); size sizes up the buffers and inverters that drive
+# pins over the slew limit, and buffer adds buffers beside the far loads of
+# nets whose driver is strongest already (flow/eco_slew.tcl); none runs none.
+# The second pass (ECO2) repeats the ECO on the first one's routed database.
+ECO_ELECTRICAL ?= none
+ECO2_ELECTRICAL ?= size
 ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
 	$(DRT_HASH) $(ECO_REROUTE) $(ECO_ELECTRICAL))
-FINISH_HASH := $(call hash,flow/finish.tcl flow/gds.sh,$(ECO_HASH))
+ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
+	$(ECO_HASH) $(ECO_REROUTE) $(ECO2_ELECTRICAL))
+ECO2_DIR := $(FLOW_DIR)/eco2
+FINISH_HASH := $(call hash,flow/finish.tcl flow/gds.sh,$(ECO2_HASH))
 
-.PHONY: tech synth floorplan place cts grt drt eco finish views closure-settings check-floorplan check-floorplan-fault ci-flow flow-checks
+.PHONY: tech synth floorplan place cts grt drt eco eco2 finish views closure-settings check-floorplan check-floorplan-fault ci-flow flow-checks
 
 tech: $(STAMPS)/tech.$(TECH_HASH)
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -57,6 +66,7 @@ cts: $(STAMPS)/cts.$(CTS_HASH)
 grt: $(STAMPS)/grt.$(GRT_HASH)
 drt: $(STAMPS)/drt.$(DRT_HASH)
 eco: $(STAMPS)/eco.$(ECO_HASH)
+eco2: $(STAMPS)/eco2.$(ECO2_HASH)
 finish: $(STAMPS)/finish.$(FINISH_HASH)
 
 # A build for sign-off runs every stage at its closure settings
@@ -121,26 +131,44 @@ $(STAMPS)/drt.$(DRT_HASH): | $(STAMPS)/grt.$(GRT_HASH)
 		(tail -20 $(FLOW_DIR)/logs/drt.log; exit 1)
 	touch $@
 
+# One ECO pass in folder $(1) on $(1)/5_2_route.odb and its parasitics at both
+# corners, with the electrical steps $(2): repairs, incremental route in
+# sessions of its own, extraction of the result at both corners and its timing
+define eco_pass
+	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) UQA_ECO_ELECTRICAL='$(2)' \
+		$(call openroad_in,$(1)) flow/eco.tcl > $(1)/logs/eco.log 2>&1 || (tail -20 $(1)/logs/eco.log; exit 1)
+	UQA_DRT_END_ITER=$(DRT_END_ITER) $(FLOW_ENV) UQA_FLOW_DIR=$(1) flow/eco_route.sh $(FLOW_THREADS)
+	for corner in slow fast; do \
+		UQA_EXTRACT_DB=5_3_eco.odb UQA_EXTRACT_CORNER=$$corner $(call openroad_in,$(1)) flow/extract.tcl \
+			> $(1)/logs/extract_eco_$$corner.log 2>&1 & \
+	done; wait
+	test -s $(1)/5_3_eco_slow.spef && test -s $(1)/5_3_eco_fast.spef
+	$(call openroad_in,$(1)) flow/eco_check.tcl > $(1)/logs/eco_check.log 2>&1 || (tail -20 $(1)/logs/eco_check.log; exit 1)
+	cat $(1)/reports/eco_final.txt
+endef
+
 # ECO on the routed database, on its fast-corner parasitics and the slow ones
 # that the detailed route stage extracted
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/drt.$(DRT_HASH)
-	rm -f $(STAMPS)/eco.*
+	rm -f $(STAMPS)/eco.* $(STAMPS)/eco2.*
 	UQA_EXTRACT_DB=5_2_route.odb UQA_EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl \
 		> $(FLOW_DIR)/logs/extract_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/extract_fast.log; exit 1)
-	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) UQA_ECO_ELECTRICAL=$(ECO_ELECTRICAL) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 || \
-		(tail -20 $(FLOW_DIR)/logs/eco.log; exit 1)
-	UQA_DRT_END_ITER=$(DRT_END_ITER) $(FLOW_ENV) flow/eco_route.sh $(FLOW_THREADS)
-	for corner in slow fast; do \
-		UQA_EXTRACT_DB=5_3_eco.odb UQA_EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl \
-			> $(FLOW_DIR)/logs/extract_eco_$$corner.log 2>&1 & \
-	done; wait
-	test -s $(FLOW_DIR)/5_3_eco_slow.spef && test -s $(FLOW_DIR)/5_3_eco_fast.spef
-	$(OPENROAD) flow/eco_check.tcl > $(FLOW_DIR)/logs/eco_check.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/eco_check.log; exit 1)
-	cat $(FLOW_DIR)/reports/eco_final.txt
+	$(call eco_pass,$(FLOW_DIR),$(ECO_ELECTRICAL))
+	touch $@
+
+# Second ECO pass on the first one's routed database and extraction, in a
+# folder of its own: the first pass's reroute moves wires after its repairs
+# (r17: setup +0.083 ns after the repairs, -0.058 ns routed)
+$(STAMPS)/eco2.$(ECO2_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+	rm -f $(STAMPS)/eco2.*
+	rm -rf $(ECO2_DIR) && mkdir -p $(ECO2_DIR)/logs
+	ln -s ../5_3_eco.odb $(ECO2_DIR)/5_2_route.odb
+	for corner in slow fast; do ln -s ../5_3_eco_$$corner.spef $(ECO2_DIR)/5_2_route_$$corner.spef; done
+	$(call eco_pass,$(ECO2_DIR),$(ECO2_ELECTRICAL))
 	touch $@
 
 # Fill cells, final database, netlist, DEF and GDS
-$(STAMPS)/finish.$(FINISH_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+$(STAMPS)/finish.$(FINISH_HASH): | $(STAMPS)/eco2.$(ECO2_HASH)
 	rm -f $(STAMPS)/finish.*
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/finish.log; exit 1)
 	flow/gds.sh $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds > $(FLOW_DIR)/logs/gds.log 2>&1 || \

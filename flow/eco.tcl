@@ -47,10 +47,14 @@ foreach inst [$block getInsts] {
 # Only new and resized cells may move in legalization: the rest are locked
 # around it.
 global_route -start_incremental
-if {$::env(UQA_ECO_ELECTRICAL)} {
-    source flow/eco_clock.tcl
-    source flow/eco_slew.tcl
+# UQA_ECO_ELECTRICAL names the electrical steps ahead of repair_design:
+# clock (flow/eco_clock.tcl), size and buffer (flow/eco_slew.tcl), or none
+set electrical $::env(UQA_ECO_ELECTRICAL)
+foreach step $electrical {
+    if {$step ni {none clock size buffer}} { error "eco: unknown electrical step $step" }
 }
+if {"clock" in $electrical} { source flow/eco_clock.tcl }
+if {"size" in $electrical || "buffer" in $electrical} { source flow/eco_slew.tcl }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05

@@ -2,9 +2,11 @@
 # r17's routed database has them on clock nets that the SRAM clock balance
 # and scan hold buffers drive with clkbuf_1 and clkbuf_2 over up to 700 um
 # (rx_clk to the capture SRAMs), which repair_design does not touch, and on
-# long nets into SRAM data pins behind a buf_12. A weak buffer or inverter is
-# sized up; a net whose driver is strongest already gets a buffer beside its
-# far loads.
+# long nets into SRAM data pins behind a buf_12. A buffer or inverter short of
+# its family's strongest that drives a pin over the limit is sized up (step
+# size); a net whose driver is strongest already gets a buffer beside its far
+# loads (step buffer). r17e's buffers, placed at their loads'
+# centroid, left a long wire ahead of one of them (2.96 ns).
 set slew_limit 0.70
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,11 +39,11 @@ dict for {net_name net} $slow_nets {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     set family [family_of $master]
-    if {[get_property $driver slew_max] > $slew_limit && [dict exists $strongest $family]
-            && $master ne [dict get $strongest $family]} {
-        lappend resizes $cell [dict get $strongest $family]
+    if {[dict exists $strongest $family] && $master ne [dict get $strongest $family]} {
+        if {"size" in $electrical} { lappend resizes $cell [dict get $strongest $family] }
         continue
     }
+    if {"buffer" ni $electrical} continue
 
     # A buffer beside the loads whose slew is over the limit
     set far {}

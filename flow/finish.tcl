@@ -1,6 +1,7 @@
 # uqa fill cells and the final database, netlist and DEF
 source flow/setup_corners.tcl
-load_stage 5_3_eco.odb
+# The second ECO pass gives the final routed database
+load_stage eco2/5_3_eco.odb
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

@@ -277,7 +277,10 @@ check that shows the fix and what is still open.
        during the run), and ``make views`` on its final database.
      - r16: the whole sign-off run ends SIGNOFF FAIL (slack, clocks,
        electrical, antenna, drc, record); every view is written, and the model-timing
-       check of the views fails (runs/r16-eco.rst)
+       check of the views fails (runs/r16-eco.rst). r18: ``make signoff`` at
+       0621182 in a new worktree whose build folder held the stages up to the
+       detailed route; SIGNOFF FAIL with slack, clocks and electrical open, and
+       every own check but RC correlation passes (runs/r18-eco2.rst)
    * - I8
      - serious
      - r13 after global route: 361 endpoints fail setup (-2.84 ns). Most start
@@ -304,3 +307,24 @@ check that shows the fix and what is still open.
        (``flow/eco_route.sh``); nets moved to other pins by pin swaps and the
        nets of removed cells are rerouted too (f8129d7).
      - r16: 0 router violations after the ECO and after each antenna round
+   * - I10
+     - serious
+     - r17 and r18: each ECO pass repairs lane 1's product path in ``u_eq``
+       and its reroute takes the repair back (+0.083 to -0.058 ns in the first
+       pass, +0.090 to -0.142 ns in the second). The product registers sit
+       beside their loads, 1.2 mm from the lane, behind 15 wire buffers.
+     - Placement moves each lane register whose output leaves the lane beside
+       the cell that drives its D pin (9597379).
+     - Trial at global route in runs/r18-eco2.rst: placement +0.423 ns
+       against -1.735, global route -0.676 against -0.900; not yet routed
+   * - I11
+     - serious
+     - r16 to r18: 116 register clock pins over 150 ps at tt. They hang on
+       branch nets among the leaf buffers' inputs and on wide leaves of the
+       clock-tree stage. Clock buffers added by the ECO (r17e) moved the
+       latencies after the repairs (with the slew step, setup -0.501 ns).
+     - The clock-tree stage gives each group of pins over 0.21 ns at ss a
+       clock buffer of its own, ahead of the group balancing and the repairs
+       (9597379).
+     - Trial at global route in runs/r18-eco2.rst: 0 pins over 150 ps at tt
+       on placement parasitics, against 209; no sign-off figure yet

@@ -50,6 +50,10 @@ files all carry new dates, reruns only what changed.
        ``flow/eco_route.tcl``
      - ``build/flow/5_3_eco.odb``, the fast corner's SPEF of the routed
        database, slack before the repairs, router violations and antennas
+   * - ``eco2``
+     - the same scripts, on ``build/flow/5_3_eco.odb`` and its SPEFs
+     - ``build/flow/eco2/5_3_eco.odb``, its SPEFs and reports, in a folder of
+       its own
    * - ``finish``
      - ``flow/finish.tcl``, ``flow/gds.sh``
      - ``build/flow/6_final.odb``, ``.def``, ``.v`` and ``.gds``
@@ -734,12 +738,31 @@ Hold repair keeps the setup slack (no ``-allow_setup_violations``), and the
 stage ends by extracting its routed database at both corners and timing it
 (``flow/eco_check.tcl``, ``reports/eco_final.txt``). On r17 that gave setup
 -0.058 ns and hold +0.040 ns, where r16's sign-off had found -0.788 ns.
-``ECO_ELECTRICAL=1`` adds two steps ahead of the repairs: clock buffers for
-register clock pins over the typical-corner clock slew limit
-(``flow/eco_clock.tcl``), and larger drivers or extra buffers for the slew
-misses that ``repair_design`` leaves (``flow/eco_slew.tcl``). On r17 they made
-setup -0.501 ns and left a new slew miss, so they are off by default
-(runs/r17-eco.rst).
+``ECO_ELECTRICAL`` names electrical steps ahead of the repairs: ``clock``
+gives register clock pins over the typical-corner clock slew limit clock
+buffers of their own (``flow/eco_clock.tcl``); ``size`` gives a buffer or
+inverter that drives a pin over the slew limit the strongest cell of its
+family, and ``buffer`` puts a buffer beside the far loads of a net whose
+driver is strongest already (``flow/eco_slew.tcl``). On r17 all three together
+made setup -0.501 ns and left a new slew miss at a buffer placed at its loads'
+centroid (runs/r17-eco.rst), so the first pass runs none of them.
+
+The first pass's reroute moves wires after its repairs: on r17 setup was
++0.083 ns after the repairs and -0.058 ns routed. The stage ``eco2`` therefore
+repeats the pass, with the same scripts, on the first one's routed database
+and extraction, in ``build/flow/eco2`` (``ECO2_ELECTRICAL``, by default
+``size``). Sizing alone on r17's ECO database took the nets with pins over
+0.75 ns at ss from 19 to 8 with the slack unchanged, among them the rx_clk
+net to the capture SRAMs (``u_cap0/wire24274``, 1.52 ns), which a
+``clkbuf_2`` drove over 700 um. The finish stage reads the second pass's
+database. On r18 (runs/r18-eco2.rst) the second pass ended the antenna
+rounds at no net, where the first had left one, but its reroute took setup
+from +0.090 ns after the repairs to -0.142 ns, against the first pass's
+-0.058 ns. That path, into lane 1's product registers, crosses 15 wire
+buffers because placement put the registers beside their loads, and each
+pass's reroute takes its repair back. Most slew misses left at sign-off lie on
+two nets into ``u_rec3``'s SRAM address pins, which carry 56 and 46 antenna
+diodes.
 
 Fill cells
 (``fill_8`` down to ``fill_1``, no decap) close the rows, and the final

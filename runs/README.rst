@@ -161,3 +161,21 @@ table.
      - as r16
      - no whole sign-off run; drc passes every item on the detailed-route database
      - as r16
+   * - r18 second ECO pass and whole sign-off run
+     - r16's stages to detailed route; ECO, finish, sign-off and own checks of 0621182
+     - GDS, whole sign-off run, own checks, views
+     - -0.142 at sign-off (ss, func, 3 endpoints); first ECO pass -0.058, second -0.142 (own extraction)
+     - -0.308 at sign-off
+     - +0.049 at sign-off (met at every corner in both modes)
+     - as r16
+     - SIGNOFF FAIL (slack, clocks, electrical open; antenna and drc only on stale pending rows); drc passes every item
+     - 1,314,490 (sign-off cell area)
+   * - r18 trial: lane output registers and clock-pin buffers
+     - 9597379 (placement and clock-tree stages) on r17's synthesis and floorplan
+     - global route
+     - placement +0.423, clock tree -0.535, global route -0.676
+     - -8.62 at global route
+     - +0.007 at global route
+     - 301 after repair
+     - not routed
+     - not measured

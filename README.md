@@ -8,7 +8,7 @@ quantized error), and keeps a record per modem: error energy for MER, amplitude
 and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
 `uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
 
-![routed layout, run r16 (met1 to met4)](runs/r16-layout.png)
+![routed layout, run r18 (met1 to met4)](runs/r18-layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and records are in [doc/interface.rst](doc/interface.rst), and the
@@ -36,18 +36,18 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Hold after the clock tree, func and scan | no violation | +0.046 ns (func), +0.069 ns (scan); -0.073 ns after global route | r15 |
 | Global-route overflow | 0 before detailed routing | 255 after the clock tree, 252 after repair (met3 124, met4 99, met2 29), 25 of the 27 reported tiles along the preamble SRAM's top; r13 208; r09 89,178 | r15; r13; r09 |
 | Placed setup slack | no worse than -0.63 ns | -1.735 ns (TNS -6.1, hold +0.375), repaired to the measured margin of 1.40 ns with the fitted wire RC | r15 |
-| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes from all four starts on both netlists; the check itself reported FAIL only because `signoff/pending` still held a row for it, now removed | r16 whole sign-off run |
-| Detailed-route violations | 0 | 0 after ten iterations (43 minutes, 7.33 m of wire), and 0 after the ECO route and each of its five antenna rounds; sign-off `routing` passes | r16 |
-| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL. slack (setup -0.788 ns on 8 endpoints), clocks (port skew 0.570 ns, clock-pin slew at tt), electrical (131 slew misses) and antenna (1 net) fail, each listed in `signoff/pending`. drc and record failed too; their details were not read before the run's machine was replaced. r17 (no whole sign-off run) judged its detailed-route database: drc passes every item there, and setup is -0.128 ns before the ECO and -0.058 ns after it on the flow's own extraction (runs/r17-eco.rst). Every other check passes, and gatesim, rtl, crossings, lvs and routing failed only on stale pending rows | r16 (f8129d7 and the finish stage of 2e8a178) |
-| Setup and hold at sign-off, both modes, every corner | no violation | setup -0.788 ns at ss in mode func on 8 of 28,582 endpoints (the `u_eq` lanes' tap sums, from `tap_select`); hold met everywhere (worst +0.109 ns at ff, func); 47 of 48 slack items pass | r16 whole sign-off run |
-| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | port skew of clk 0.570 ns (1 of 82 port registers); 116 of 13,970 clock pins over 150 ps at tt (worst 285 ps) | r16 whole sign-off run |
-| RTL against the netlist (sign-off `rtl`) | pass | passes on r16's final netlist (42,402 compare points, 61 of them on 20,000 random cycles) | r16 |
-| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r08 |
-| Control outputs known after reset (four-state) | all known | all known | r08, routed netlist |
-| Idle power ratio | at most 15% | 7.95% | r08, routed database |
-| RC correlation | within 10% for 90% of nets over 100 um | 79.3% with the fitted per-layer table (a miss; 0.0% with the kit's), median -0.9% | r08's routed database, fit of 85d09f9 (record "r08 database, wire RC fit and stage margins") |
-| Stage margins | no endpoint over its stage margin fails | 734 endpoints on r08's stage lists (a miss; global route ran without timing repair); with the measured margins on r08's routed database timed in each stage's view, 182 (place and clock tree; none at global route) | r08; record "r08 database, wire RC fit and stage margins" |
-| Static IR drop | at most 3% per rail | 0.45% (8.05 mV) on VDD and 0.45% on VSS, with feeds at the strap ends on the die edge | r16 whole sign-off run (`ir`) |
+| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r18 whole sign-off run |
+| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing` passes | r18 (stages to the detailed route as r16) |
+| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL. slack (setup -0.142 ns on 3 endpoints), clocks (port skew 0.576 ns, clock-pin slew at tt on 116 pins) and electrical (113 slew misses at ss, 1 at tt) are open, each listed in `signoff/pending`; antenna and drc failed only on their stale pending rows (every antenna and drc item passes on this GDS; the rows are now removed); the other 24 checks pass (runs/r18-eco2.rst) | r18 (0621182) |
+| Setup and hold at sign-off, both modes, every corner | no violation | setup -0.142 ns at ss in mode func on 3 of 28,582 endpoints (lane 1's product registers in `u_eq`); hold met everywhere (worst +0.049 ns); 47 of 48 slack items pass | r18 whole sign-off run |
+| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | port skew of clk 0.576 ns (1 of 82 port registers, the head of scan chain 3); 116 of 13,970 clock pins over 150 ps at tt (worst 285 ps) | r18 whole sign-off run |
+| RTL against the netlist (sign-off `rtl`) | pass | passes on r18's final netlist (42,402 compare points, 61 of them on 20,000 random cycles) | r18 |
+| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r18 (`make own-checks`) |
+| Control outputs known after reset (four-state) | all known | all known | r18, routed netlist |
+| Idle power ratio | at most 15% | 8.63% (tt, nominal extraction, gate-level activity of the idle and workload runs) | r18 final database (`make own-checks`) |
+| RC correlation | within 10% for 90% of nets over 100 um | 47.4% of 21,746 nets (a miss; median +9.74%): the table was fitted to r08's congested route and not refitted; r08 on its own extraction 79.3% | r18 final database (`make own-checks`); fit of 85d09f9 |
+| Stage margins | no endpoint over its stage margin fails | 0: the 3 endpoints that fail setup at sign-off were within every stage's margin (margins 1.40, 0.85, 0.23 and 0.03 ns at placement, clock tree, global and detailed route) | r18 (`make own-checks`) |
+| Static IR drop | at most 3% per rail | 0.45% (8.05 mV) on VDD and 0.45% (8.14 mV) on VSS, worst at `u_pre/u_sram`, with feeds at the strap ends on the die edge | r18 whole sign-off run (`ir`) |
 
 ## Closed and open
 
@@ -116,21 +116,36 @@ RTL ran on r16's GDS (`make signoff` in a new worktree with an empty build
 folder). LVS, routing, gatesim on the final netlist, rtl, crossings, IR and
 every function check pass.
 
-Open: setup at ss in mode func (-0.788 ns on 8 endpoints in the `u_eq` lanes,
-where the ECO's own extraction had shown +0.083 ns before its reroute); the
-capture SRAMs' read-data wire buffers (131 slew misses at ss, worst 1.515 ns);
-the clock trees (port skew of clk 0.570 ns against 0.5, clock-pin slew at tt
-on 116 pins, insertion 9.7 to 11.7 ns and group means 1.0 ns apart against
-10.5 and 0.2 ns); one antenna net after five rounds; the drc and record results of r16 (not read); the hold delay cells that
-scan mode puts on functional crossings from `rx_clk`; the overflow of 252
-before detailed routing; the RC correlation and stage margins on the final
-database; `make views` ran on r16 but its model-timing check fails (views
-record below). The own checks (`make own-checks`) of r16 were not read either. The size is far above the
-planned 40,000 instances (corrected planned size about 110,000): most of the
-excess comes from the synthesis recipe's area script, which maps adder trees
-to NAND gates. The block is not signed off; only `signoff run` giving SIGNOFF
-PASS would sign it off. `signoff/pending` lists every open check with r16's
-figure and cause.
+r18 (runs/r18-eco2.rst) adds a second ECO pass, which repeats the repairs on
+the first pass's routed database and sizes up the drivers of slow nets. It
+ran `make signoff` at 0621182 in a new worktree whose build folder held r17's
+stages up to the detailed route, so the ECO, finish, sign-off and own-check
+steps ran from that point. Antenna, drc, LVS, routing, gatesim, rtl,
+crossings, IR, power and every function check pass on its GDS. So do the
+own checks for scan shift, four-state outputs, idle power (8.63%), stage
+margins, the final floorplan and the power sources. A trial judged at global
+route (9597379) moves the equalizer lanes' output registers beside their
+drivers and gives slow register clock pins clock buffers of their own at the
+clock-tree stage. It gave -0.676 ns against -0.900 ns and no clock pin over
+the tt limit on placement parasitics. It has not run past global route.
+
+Open: setup at ss in mode func, -0.142 ns on 3 endpoints. These are lane 1's
+product registers, which placement put 1.2 mm from the lane behind 15 wire
+buffers, and each ECO pass's reroute takes its repair back. Slew: 113 misses
+at ss, most on the antenna diodes of two nets into `u_rec3`'s SRAM address
+pins. The clock trees: port skew of clk 0.576 ns against 0.5, clock-pin slew
+at tt on 116 pins, and insertion and group means off the Clocking targets.
+RC correlation is 47.4%, since the table was not refitted to this route. The
+views' model-timing check fails: 62 `reg_*` clock-to-output figures are over
+the bar, and the model carries no derates. Also open: the hold delay cells
+that scan mode puts on functional crossings from `rx_clk`, and the overflow
+of 252 before detailed routing. The size is far above the planned 40,000
+instances (corrected planned size about 110,000). Most of the excess comes
+from the synthesis recipe's area script, which maps adder trees to NAND
+gates. The block is not signed off: only `signoff run` giving SIGNOFF PASS
+would sign it off. `signoff/pending` lists every open check with r18's figure
+and cause. The flow at the current commit differs from r18's from placement
+on (9597379), and no sign-off run has been made with it.
 
 Figures come from the runs named in the table, at the commits their records
 give (r03 at c8caf1d, r04 at 99ae263, r05 at 160194c, r06 from the placement of
@@ -143,7 +158,8 @@ of ac67679 and the stages of d6a9e27; r13 with that RTL and the stages of
 03e5918; r14 with that RTL and the stages of 2d3acf7; r15 with the RTL of
 e016921 and the stages of 4151e93; r16 with that RTL, the stages of 4151e93
 through detailed routing, the ECO stage of f8129d7, the finish stage and the
-whole sign-off run of 2e8a178).
+whole sign-off run of 2e8a178; r18 with the stages of r16 through detailed
+routing and the ECO, finish, sign-off and own-check steps of 0621182).
 
 ## Use
 
@@ -166,9 +182,11 @@ floorplan rules on the final database, scan shift and four-state netlist
 simulations, idle power ratio, RC correlation, stage margins; `make own-faults`
 runs each on its bad input). `make views` writes the hand-off views, and
 `make check-views` compares the abstract's pins with the GDS labels and the
-Liberty models' port timing with the block's own (on r08's database so far). On r08's
+Liberty models' port timing with the block's own (last on r18's database). On r08's
 database the commands of both targets ran as separate steps, because its stages
 ran with the first-pass switches (runs/r08-third-pass.rst). Those switches are
 now make variables in the stages' hashes, and `make signoff` refuses a build
-that sets any of them (`make closure-settings`). Neither target has yet run
-from a clean checkout.
+that sets any of them (`make closure-settings`). r16 ran `make signoff` in a
+new worktree whose build folder began empty. r18 ran it in a new worktree
+whose build folder already held the stages up to the detailed route, and
+then ran `make views` and `make check-views`.

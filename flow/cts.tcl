@@ -44,6 +44,19 @@ clock_tree_synthesis -buf_list $buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
 repair_clock_nets -max_wire_length 400
 detailed_placement {*}$::legalize
 
+# Register clock pins over the clock slew limit
+# The builder hangs some registers on branch nets among the leaf buffers'
+# inputs and leaves some leaves wide: r16 and r17 signed off 116 register
+# clock pins over 150 ps at the typical corner. Each group of them within
+# 40 um gets a clock buffer of its own here, ahead of the group balancing and
+# the repairs, so that both see the new latencies (in the ECO stage the same
+# step moved the latencies after the repairs: r17e).
+set ::clock_tree_built 1
+read_sdc constraints/uqa_func.sdc
+estimate_parasitics -placement
+source flow/eco_clock.tcl
+detailed_placement {*}$::legalize
+
 # Group balancing
 # The builder's latency balancer leaves the mean arrivals below the clock
 # gates of clk 2.5 ns apart at the slow corner. Each early group gets a chain

@@ -299,6 +299,36 @@ foreach sram [$block getInsts] {
 }
 puts "placed $moved SRAM read registers beside their pins"
 
+# Lane output registers
+# A register of an equalizer lane whose output leaves the lane is moved beside
+# the cell that drives its D pin. Global placement put lane 1's product
+# registers beside their loads in the shared accumulator, 1.2 mm from the
+# lane, and their data path crossed 15 wire buffers (-0.13 ns after the
+# detailed route in r17), while the accumulator path from their output had
+# 7.9 ns to spare.
+set moved 0
+foreach flop [$block getInsts] {
+    if {![regexp {^(u_eq/lanes\\?\[[0-9]+\\?\]\.u_lane)/} [$flop getName] -> lane]} continue
+    set clock [$flop findITerm CLK]
+    set d [$flop findITerm D]
+    set q [$flop findITerm Q]
+    if {$clock eq "NULL" || $d eq "NULL" || $q eq "NULL" || [$flop isFixed]} continue
+    if {[$d getNet] eq "NULL" || [$q getNet] eq "NULL"} continue
+    set inside 0
+    set outside 0
+    foreach load [[$q getNet] getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $flop} continue
+        if {[string first "$lane/" [[$load getInst] getName]] == 0} { incr inside } else { incr outside }
+    }
+    if {$outside == 0 || $inside > 0} continue
+    set driver [driver_of [$d getNet]]
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    $flop setLocation $x $y
+    incr moved
+}
+puts "placed $moved lane output registers beside their drivers"
+
 # The nets built by odb since global placement (the trees, the chains and the
 # lock-up latch outputs) were never repaired in this session: repair_design
 # passed over them (r10 trial: lock-up outputs at 7 ns slew, leaf buffers of

@@ -454,7 +454,15 @@ because the gate's clock pin is early and the enable, which opens one cycle
 ahead, only gets a cycle less the insertion delay. The enable's other loads
 (the next scan register and any logic) move behind a ``buf_2`` beside the flop,
 so that the kept net stays a few microns long; with the far loads on it, r06
-saw slews of 1.7 to 2.3 ns there after the clock tree. The database is then written (``3_1_place_gp.odb``) and repair runs in a
+saw slews of 1.7 to 2.3 ns there after the clock tree. A register that takes
+an SRAM's read data alone moves beside its pin, since the data have half a
+cycle. A register of an equalizer lane whose output leaves the lane moves
+beside the cell that drives its D pin (150 registers, 9597379). Global
+placement had put lane 1's product registers beside their loads in the shared
+accumulator, 1.2 mm from the lane. Their data then crossed 15 wire buffers
+(-0.13 ns after r17's detailed route), while the accumulator path had 7.9 ns
+to spare. In the trial of runs/r18-eco2.rst the placed slack went from
+-1.735 to +0.423 ns. The database is then written (``3_1_place_gp.odb``) and repair runs in a
 session of its own (``flow/place_repair.tcl``): in the placing session
 ``repair_design`` passed over every net that odb had built after global
 placement, and 12,101 slew violations on the rebuilt trees and the lock-up
@@ -655,7 +663,14 @@ the slow corner (r11). The trunks are therefore buffered every 400 um by
 it maps every register and SRAM clock pin to its group (the sinks below one
 gate, or below the port with no gate between), finds the top node of the
 subtree that clocks each group alone, and puts a chain of ``clkbuf_2`` there
-until the group's mean reaches the latest group mean of its clock. The first
+until the group's mean reaches the latest group mean of its clock. Ahead of
+that balancing, each group of register clock pins over 0.21 ns at ss, within
+40 um, gets a ``clkbuf_16`` of its own (``flow/eco_clock.tcl``, 9597379).
+The builder had hung such pins on branch nets among the leaf buffers' inputs
+and on wide leaves, and sign-off found 116 over 150 ps at tt in r16 to r18.
+At the slow corner with max RC, 0.21 ns marks every pin over 140 ps at tt.
+In the trial the step added 194 buffers for 345 pins, and a probe at tt on
+placement parasitics found no pin over 150 ps, against 209. The first
 pass counts cells at 0.18 ns and so falls short, and the second adds the rest
 at the 0.158 ns a cell that the first pass gave. ``reports/cts_groups.txt``
 lists every group. Once the tree is built, the constraints are read again with

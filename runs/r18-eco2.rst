@@ -176,6 +176,6 @@ since lane 1's product registers were then the worst endpoints. With both
 changes the worst endpoints after global route are the tap sums of lanes 2
 and 3 (-0.676 to -0.387 ns, from the lane select registers in ``u_eq``), then
 ``u_resp/u_echo/product[35]`` (-0.488 ns). The trial's detailed route was
-started with three threads and stopped unfinished when the session ended, so
-no figure past global route exists for it. Port skew was not measured in the
+started with three threads and stopped in its second iteration after 70
+minutes, so no figure past global route exists for it. Port skew was not measured in the
 trial.

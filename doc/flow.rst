@@ -154,9 +154,10 @@ on each net's extracted capacitance, because the driver sees the whole net.
 Resistance per layer and per via then comes from least squares on the
 worst-sink Elmore delay with those capacitances. Both minimize relative errors
 and are repeated with Huber weights, so that a net more than 10% off counts as
-if it were at 10% and a few odd nets cannot pull the table. On r08's routed
-database (``make rc-fit RC_DB=...`` on its ``6_final.odb`` with the scripts of
-85d09f9, 29,614 nets) the slow corner came out as below.
+if it were at 10% and a few odd nets cannot pull the table. The committed table is
+fitted to r18's final route (``scripts/rc_correlation.sh --fit`` on the
+``6_final.odb`` of ``make signoff`` at 0621182, 21,746 nets); the slow corner
+came out as below.
 
 .. list-table::
    :header-rows: 1
@@ -170,34 +171,52 @@ database (``make rc-fit RC_DB=...`` on its ``6_final.odb`` with the scripts of
      - Share of length
    * - met1
      - 0.832
-     - 1.661
+     - 1.800
      - 0.165
-     - 0.208
-     - 28.0%
+     - 0.190
+     - 38.6%
    * - met2
      - 0.832
-     - 1.805
+     - 1.776
      - 0.134
-     - 0.209
-     - 33.4%
+     - 0.176
+     - 30.1%
    * - met3
      - 0.116
-     - 0.222
+     - 0.232
      - 0.185
-     - 0.269
-     - 23.4%
+     - 0.228
+     - 24.3%
    * - met4
      - 0.116
-     - 0.252
+     - 0.236
      - 0.149
-     - 0.226
-     - 15.2%
+     - 0.202
+     - 7.0%
    * - ``mcon`` / ``via`` / ``via2`` / ``via3`` (ohm)
      - 9.3 / 4.5 / 3.41 / 3.41
-     - 15.9 / 4.5 / 4.79 / 3.43
+     - 9.46 / 4.65 / 6.75 / 2.99
      -
      -
-     - 22% / 55% / 16% / 7% of vias
+     - 31% / 54% / 12% / 3% of vias
+
+The table before it was fitted to r08's route, an earlier netlist with a
+congested and unfinished route (14.5 m of wire against r18's 7.3 m). On r18
+it overestimated wire delay by a median of 9.7%, and only 47.4% of the nets
+were within 10% (r18's RC-correlation check). Against r08's table the new one
+has 9% to 16% less capacitance on met1 to met4, about the same metal
+resistance, and less ``mcon`` resistance (9.46 against 15.9 ohm).
+
+On r18 the new table is within 10% of the extraction for 74.7% of the nets
+(median -0.8%, 90th percentile of the error 16.7%, correlation 0.973), and
+74.6% when every other net is fitted and the rest judged; the fast corner
+gives 77.6%. The target is 90%, so the figure is a miss. The worst nets are
+input port nets between the pin and its buffer (``alloc_entry``, ``rx_i``),
+which the estimate puts 60% to 74% over the extraction. The reasons found on
+r08, below, still hold: on r18 the table's capacitance is within 10% of the
+extracted for only 66.3% of the nets (coupling is 46% of the median net's
+capacitance), and with both totals matched the estimate is still 5.1% short in
+the median. The r08 figures follow.
 
 The kit's resistance was about half of OpenRCX's on every metal layer, because it is
 read from the capacitance tables of the rules file while OpenRCX uses their
@@ -205,7 +224,7 @@ resistance tables. The kit's capacitance assumed fewer neighbours than the
 routed block has: coupling is half of the extracted capacitance of the median
 net.
 
-The estimate on the routed segments is within 10% of the extraction for 79.3%
+On r08, the table fitted to it was within 10% of the extraction for 79.3%
 of the nets, with a median error of -0.9%, a 90th percentile of 14.4% and a
 correlation of 0.997, and 79.7% when every other net is fitted and the rest
 judged. The target is 90%, so the figure is a miss, and no per-layer table
@@ -242,9 +261,7 @@ segments run between global-routing cells, coarse against a net of a few
 microns, and the placement estimate 17% more. Most cells on a path drive such
 nets, so this is the likely reason that the global-route view is about 1 ns
 pessimistic in the median (see Setup margins); it was not separated further. The fast corner fits in the same way (80.8%
-within 10%). These figures rest on r08's database, an earlier netlist with an
-unfinished and congested route, and the fit must be made again on the final
-database.
+within 10%). These figures rest on r08's database; the committed table is r18's fit above.
 
 Synthesis
 ---------
@@ -462,7 +479,14 @@ placement had put lane 1's product registers beside their loads in the shared
 accumulator, 1.2 mm from the lane. Their data then crossed 15 wire buffers
 (-0.13 ns after r17's detailed route), while the accumulator path had 7.9 ns
 to spare. In the trial of runs/r18-eco2.rst the placed slack went from
--1.735 to +0.423 ns. The database is then written (``3_1_place_gp.odb``) and repair runs in a
+-1.735 to +0.423 ns. Each port's own buffer then moves to the core edge
+beside its pin (213 buffers). Global placement had pulled the register port's
+output buffers to their flops, 300 to 776 um from their pins on the north
+edge, and the hand-off timing model, which cannot hold a long wire behind an
+output pin, then read ``reg_rdata[2]`` 0.23 ns earlier than the block (r18's
+views): its buffer drove 0.126 pF of wire with 0.15 ns of wire delay to the
+pin. The long wire now lies between the flop and the buffer, where repair
+sees it. The database is then written (``3_1_place_gp.odb``) and repair runs in a
 session of its own (``flow/place_repair.tcl``): in the placing session
 ``repair_design`` passed over every net that odb had built after global
 placement, and 12,101 slew violations on the rebuilt trees and the lock-up
@@ -520,9 +544,10 @@ endpoints' slacks with the extracted timing (``make estimate-margins``,
 
 The optimism of a stage is its slack less the extracted slack of the same
 endpoint. The margin is read from the endpoints that the stage sees between 0
-and 1 ns, the ones its repair would leave alone. On r08's routed database
-(``5_2_route.odb``, the fitted table, ``make estimate-margins`` with the
-scripts of 490cf77) they were:
+and 1 ns, the ones its repair would leave alone. The margins now in use were measured on r17's detailed route of the frozen
+netlist (``5_2_route.odb`` of ``make signoff`` at 0621182, which r18 reused),
+timed with the table fitted to r18's final route (``make estimate-margins
+MARGIN_DB=...``):
 
 .. list-table::
    :header-rows: 1
@@ -536,40 +561,41 @@ scripts of 490cf77) they were:
      - 99th
      - Worst
    * - place, whole
-     - 538
-     - +0.44
-     - +0.88
-     - +1.35
-     - +3.82
-     - +4.09
+     - 37
+     - -0.05
+     - -0.02
+     - +0.58
+     - +0.63
+     - +0.63
    * - place, ideal less propagated clocks
-     - 538
-     - +0.32
-     - +0.55
-     - +0.85
-     - +2.08
-     - +2.26
+     - 37
+     - +0.03
+     - +0.04
+     - +0.39
+     - +0.47
+     - +0.51
    * - cts, wire estimate
-     - 545
-     - +0.18
-     - +0.75
-     - +3.28
-     - +3.72
-     - +3.87
+     - 60
+     - -0.08
+     - -0.05
+     - +0.23
+     - +0.25
+     - +0.26
    * - grt, wire estimate
-     - 984
-     - -0.98
-     - -0.74
-     - -0.40
-     - +0.13
-     - +0.19
+     - 318
+     - -0.94
+     - -0.63
+     - -0.31
+     - -0.18
+     - +0.12
 
-The margins take the 75th percentile of the clock and Steiner parts, which
-together cover the 90th percentile of the whole at placement, and the worst
-case of the global-route estimate. Legalization moves cells by a few microns
-after each repair (0.05 ns), and hold repair puts delay cells on short paths
-that share an endpoint with a long one (0.05 ns until it has run, 0.03 ns after
-global routing); these two are not measured here.
+The four endpoints that fail with extraction on that database had at most
++0.61 ns at the place view, +0.21 ns at the cts view and -0.48 ns at the grt
+view. Each margin covers the 90th percentile of the stage's optimism and the
+stage slack of every failing endpoint. Legalization moves cells by a few
+microns after each repair (0.05 ns), and hold repair puts delay cells on short
+paths that share an endpoint with a long one (0.05 ns until it has run,
+0.03 ns after global routing); these two are not measured here.
 
 .. list-table::
    :header-rows: 1
@@ -582,23 +608,23 @@ global routing); these two are not measured here.
      - Hold buffers
      - Margin (ns)
    * - place
-     - 0.55
-     - 0.75
+     - 0.40
+     - 0.20
      - 0.05
      - 0.05
-     - 1.40
+     - 0.70
    * - cts
      - 0
-     - 0.75
+     - 0.25
      - 0.05
      - 0.05
-     - 0.85
+     - 0.35
    * - grt
      - 0
-     - 0.20
+     - 0.12
      - 0
      - 0.03
-     - 0.23
+     - 0.15
    * - drt
      - 0
      - 0.03
@@ -606,27 +632,19 @@ global routing); these two are not measured here.
      - 0
      - 0.03
 
-The global-route view is pessimistic for most endpoints, most likely because
-it loads the short nets with about twice their capacitance (see Wire
-parasitics), so the global-route repair does more than it needs to. Its margin still flags every
-endpoint that fails with extraction: the most that the grt view gave any of the
-821 was +0.04 ns. The place and clock-tree
-margins do not. Their tail comes from nets that the congested route took far
-around, which no wire table can foresee. On ``u_eq/taps[14][28]`` (-3.04 ns
-extracted, +0.84 ns in the cts view) the first two nets of the path carry 557
-and 498 fF in the extraction against about 100 fF in the estimate, and with
-their slews of 2.4 and 2.1 ns the first three cells take 3.4 ns longer. The
-global-route estimate follows the detour and gives -4.06 ns. The clock part
-reflects r08's unbalanced trees (``uqa:clocks``). The detailed-route margin is
-not measured; the stage extracts as sign-off does.
+The windows hold few endpoints (37 at placement), so the percentiles are
+coarse. The global-route view stays pessimistic for most endpoints, most
+likely because it loads the short nets with about twice their capacitance
+(see Wire parasitics), so the global-route repair does more than it needs
+to. The detailed-route margin is not measured; the stage extracts as
+sign-off does. These margins were judged at global route on a trial (see the
+run records) and have not yet been through a sign-off run.
 
-With these margins the stage-margin check on the four views of r08's database
-still fails on 182 endpoints (161 at the clock-tree view, 139 at placement,
-none at global route), against 388 with the margins before them (0.55, 0.25,
-0.10 ns). The margins rest on r08's routed database, an earlier netlist with an
-unfinished and congested route, and must be measured again on the final
-database. A placement margin of 1.40 ns also asks more of placement repair
-than the 0.55 ns before it.
+The margins before them (1.40, 0.85, 0.23 and 0.03 ns) came from r08's routed
+database, an earlier netlist with an unfinished and congested route and
+unbalanced clock trees, timed with r08's table. There the 90th percentile of
+the place view's optimism was +1.35 ns and that of the cts view +3.28 ns,
+from nets that the congested route took far around.
 
 Clock trees, routing and finishing
 ----------------------------------

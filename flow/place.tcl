@@ -329,6 +329,40 @@ foreach flop [$block getInsts] {
 }
 puts "placed $moved lane output registers beside their drivers"
 
+# Port buffers
+# Each port's own buffer is moved to the core edge beside its pin, so that
+# the wire between pin and buffer is short and the hand-off timing model,
+# which cannot hold a long wire behind its output pin, times the port as the
+# block does. Global placement had pulled the register port's output
+# buffers to their flops, 300 to 776 um from their pins on the north edge:
+# the model of r18 then read reg_rdata[2] 0.21 ns early, since the buffer
+# drove 0.126 pF of wire with 0.15 ns of wire delay to the pin. The long wire
+# now lies inside, between the flop and the buffer, where repair sees it.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set buffers {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$inst isFixed] || ![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+        if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+        lappend buffers $inst
+    }
+    if {[llength $buffers] != 1} continue
+    set buffer [lindex $buffers 0]
+    set box [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $buffer setLocation $x $y
+    incr moved
+}
+puts "placed $moved port buffers beside their pins"
+
 # The nets built by odb since global placement (the trees, the chains and the
 # lock-up latch outputs) were never repaired in this session: repair_design
 # passed over them (r10 trial: lock-up outputs at 7 ns slew, leaf buffers of

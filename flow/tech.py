@@ -45,19 +45,20 @@ HOLD_DELAY_RATIO = 1.5
 CLOCK_IMBALANCE = 0.25
 
 # Setup margin components in ns, by stage (see the flow document), with
-# their evidence from scripts/estimate_margins.py on r08's routed database.
-# That database holds an earlier netlist, a congested and unfinished route
-# and unbalanced clock trees, so the margins must be measured again on the
-# final database.
+# their evidence from scripts/estimate_margins.py (make estimate-margins) on
+# r17's detailed route of the frozen netlist, timed with the table fitted to
+# r18's final route. Each margin covers the 90th percentile of the optimism
+# over the endpoints that the stage sees at 0 to 1 ns, and the stage slack
+# that the stage gave each endpoint failing with extraction.
 MARGIN_PARTS = {
     #            skew   wire RC  legalize  hold fix
-    "place":    ((0.55,  0.75,    0.05,     0.05),
-                 "75th percentiles of ideal less propagated clocks (0.55) and of the Steiner estimate (0.75); "
-                 "covers the 90th percentile of the whole, 1.35"),
-    "cts":      ((0.00,  0.75,    0.05,     0.05),
-                 "75th percentile of the Steiner estimate; the 90th, 3.28, are detours of the congested route"),
-    "grt":      ((0.00,  0.20,    0.00,     0.03),
-                 "worst of the guide estimate, 0.19, which flags every endpoint failing with extraction"),
+    "place":    ((0.40,  0.20,    0.05,     0.05),
+                 "90th percentiles of ideal less propagated clocks (0.39) and of the whole (0.58); "
+                 "the failing endpoints had at most +0.61"),
+    "cts":      ((0.00,  0.25,    0.05,     0.05),
+                 "90th percentile of the Steiner estimate, 0.23; the failing endpoints had at most +0.21"),
+    "grt":      ((0.00,  0.12,    0.00,     0.03),
+                 "worst of the guide estimate, 0.12; the failing endpoints had at most -0.48"),
     "drt":      ((0.00,  0.03,    0.00,     0.00),
                  "not measured; the stage extracts as sign-off does"),
 }
@@ -377,9 +378,9 @@ def main():
 
     # Setup margins by stage
     lines = [header.strip()]
-    table = ["# Measured on r08's routed database (earlier netlist) by scripts/estimate_margins.py,",
-             "# optimism over the endpoints that a stage sees at 0 to 1 ns; to be measured again",
-             "# on the final database.",
+    table = ["# Measured by scripts/estimate_margins.py on r17's detailed route (frozen netlist)",
+             "# with the table fitted to r18's final route: optimism over the endpoints that a",
+             "# stage sees at 0 to 1 ns, and the stage slack of the endpoints failing with extraction.",
              "# stage  skew  wire_rc  legalize  hold_fix  margin  evidence"]
     for stage, (parts, evidence) in MARGIN_PARTS.items():
         total = sum(parts)

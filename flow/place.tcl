@@ -335,7 +335,7 @@ puts "placed $moved lane output registers beside their drivers"
 # which cannot hold a long wire behind its output pin, times the port as the
 # block does. Global placement had pulled the register port's output
 # buffers to their flops, 300 to 776 um from their pins on the north edge:
-# the model of r18 then read reg_rdata[2] 0.21 ns early, since the buffer
+# the model of r18 then read reg_rdata[2] 0.23 ns early, since the buffer
 # drove 0.126 pF of wire with 0.15 ns of wire delay to the pin. The long wire
 # now lies inside, between the flop and the buffer, where repair sees it.
 set core [$block getCoreArea]

@@ -195,7 +195,7 @@ came out as below.
      - 7.0%
    * - ``mcon`` / ``via`` / ``via2`` / ``via3`` (ohm)
      - 9.3 / 4.5 / 3.41 / 3.41
-     - 9.46 / 4.65 / 6.75 / 2.99
+     - 9.46 / 4.65 / 6.75 / 2.99 (held at 3.41)
      -
      -
      - 31% / 54% / 12% / 3% of vias
@@ -205,10 +205,11 @@ congested and unfinished route (14.5 m of wire against r18's 7.3 m). On r18
 it overestimated wire delay by a median of 9.7%, and only 47.4% of the nets
 were within 10% (r18's RC-correlation check). Against r08's table the new one
 has 9% to 16% less capacitance on met1 to met4, about the same metal
-resistance, and less ``mcon`` resistance (9.46 against 15.9 ohm).
+resistance, and less ``mcon`` resistance (9.46 against 15.9 ohm). At the
+slow corner ``via3`` came out under the kit's value and is held at it.
 
-On r18 the new table is within 10% of the extraction for 74.7% of the nets
-(median -0.8%, 90th percentile of the error 16.7%, correlation 0.973), and
+On r18 the new table, as the stages use it, is within 10% of the extraction
+for 74.7% of the nets (median -0.7%, 90th percentile of the error 16.7%, correlation 0.973), and
 74.6% when every other net is fitted and the rest judged; the fast corner
 gives 77.6%. The target is 90%, so the figure is a miss. The worst nets are
 input port nets between the pin and its buffer (``alloc_entry``, ``rx_i``),
@@ -637,8 +638,9 @@ coarse. The global-route view stays pessimistic for most endpoints, most
 likely because it loads the short nets with about twice their capacitance
 (see Wire parasitics), so the global-route repair does more than it needs
 to. The detailed-route margin is not measured; the stage extracts as
-sign-off does. These margins were judged at global route on a trial (see the
-run records) and have not yet been through a sign-off run.
+sign-off does. These margins and the new table were tried to the detailed
+route in r20 (global route -0.115 ns, detailed route +0.288 ns with
+extraction) and have not yet been through a sign-off run.
 
 The margins before them (1.40, 0.85, 0.23 and 0.03 ns) came from r08's routed
 database, an earlier netlist with an unfinished and congested route and

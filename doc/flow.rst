@@ -904,7 +904,13 @@ tails are chosen before the cut, each the qualifying register nearest its
 ``scan_out`` port, because the output budget counts from the mean clock arrival
 and leaves no room for a wire across the die: a tail at the end of its chain's
 share of the clk list, as before, put a ``u_sched`` register at the west end on
-``scan_out[6]`` and missed the budget by 0.95 ns after global routing (r12). Each chain starts
+``scan_out[6]`` and missed the budget by 0.95 ns after global routing (r12).
+A chain's head takes ``scan_in``, so sign-off counts it among the port
+registers, whose clocks must lie within 0.5 ns of their mean. A head behind
+two clock gates swaps places with the nearest register of the chain's first
+run that is behind at most one and is no synchronizer's first stage: r19's
+head of chain 3, ``u_eq/taps[19][27]``, sat behind the unit gate of ``u_eq``
+and its tap group's gate and came 0.625 ns after the mean. Each chain starts
 behind its ``scan_in`` port buffer, and each ``scan_out`` port buffer leaves its
 tie and takes the last register's output.
 

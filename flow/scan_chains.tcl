@@ -257,6 +257,56 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members_of($chain) $items
 }
 
+# Heads
+# A chain's first register takes scan_in, so sign-off counts it among the
+# port registers, whose clocks must lie within 0.5 ns of their mean. Behind
+# two clock gates its clock comes about 0.6 ns late (r19: u_eq/taps[19][27]
+# at the head of chain 3, 0.625 ns). A head behind more than one gate is
+# swapped with the nearest register of the chain's first run that is not.
+proc gate_depth {net} {
+    set depth 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set pin [driver $net]
+        if {$pin eq ""} break
+        set inst [$pin getInst]
+        if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} { incr depth }
+        set next "NULL"
+        foreach input {CLK A A_N} {
+            set term [$inst findITerm $input]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+                set next [$term getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return $depth
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set items $members_of($chain)
+    set head [lindex $items 0 0]
+    set domain [lindex $items 0 1]
+    if {[gate_depth [[$head findITerm CLK] getNet]] <= 1} continue
+    set found -1
+    for {set index 1} {$index < [llength $items] - 1} {incr index} {
+        if {[lindex $items $index 1] ne $domain} break
+        if {[lindex $items [expr {$index + 1}] 1] ne $domain} break
+        set inst [lindex $items $index 0]
+        if {[gate_depth [[$inst findITerm CLK] getNet]] <= 1 && ![sync_first_stage $inst $domain]} {
+            set found $index
+            break
+        }
+    }
+    if {$found < 0} {
+        puts "WARNING: scan: chain $chain: no register behind at most one clock gate in its first run, head [$head getName] kept"
+        continue
+    }
+    set items [lreplace $items $found $found [lindex $items 0]]
+    set items [lreplace $items 0 0 [lindex $members_of($chain) $found]]
+    set members_of($chain) $items
+    puts "scan: chain $chain: head [$head getName] behind nested clock gates swapped with [[lindex $items 0 0] getName]"
+}
+
 # The net behind an input port's buffer
 proc port_net {port} {
     set net [$port getNet]

@@ -267,7 +267,11 @@ check that shows the fix and what is still open.
        estimate of placement and global route; the margins are measured on
        r08's routed database in each stage's view (place 1.40, cts 0.85,
        grt 0.23 ns).
-     - ``runs/r08-rc-fit.rst``: 79.3% (a miss, listed in ``signoff/pending``)
+     - ``runs/r08-rc-fit.rst``: 79.3% (a miss, listed in ``signoff/pending``).
+       r18 read 47.4% with that table; refitted to r18's final route
+       (04add1e) it reads 74.7% there, still a miss, and the margins measured
+       again with it are 0.70, 0.35, 0.15 ns (``runs/r20-rc-refit-trial.rst``,
+       tried to the detailed route only)
    * - I7
      - moderate
      - ``make signoff`` and ``make views`` have never run as targets from a
@@ -280,7 +284,11 @@ check that shows the fix and what is still open.
        check of the views fails (runs/r16-eco.rst). r18: ``make signoff`` at
        0621182 in a new worktree whose build folder held the stages up to the
        detailed route; SIGNOFF FAIL with slack, clocks and electrical open, and
-       every own check but RC correlation passes (runs/r18-eco2.rst)
+       every own check but RC correlation passes (runs/r18-eco2.rst). r19:
+       ``make signoff`` at 0ce3b80 with the stages to global route of r18's
+       trial; slack passes, clocks and electrical stay open
+       (runs/r19-signoff.rst). No run of ``make signoff`` from an empty
+       build folder has been made since r16
    * - I8
      - serious
      - r13 after global route: 361 endpoints fail setup (-2.84 ns). Most start
@@ -315,8 +323,9 @@ check that shows the fix and what is still open.
        beside their loads, 1.2 mm from the lane, behind 15 wire buffers.
      - Placement moves each lane register whose output leaves the lane beside
        the cell that drives its D pin (9597379).
-     - Trial at global route in runs/r18-eco2.rst: placement +0.423 ns
-       against -1.735, global route -0.676 against -0.900; not yet routed
+     - r19: +0.219 ns after the detailed route, +0.232 ns after both ECO
+       passes, and setup and hold pass at sign-off in both modes at every
+       corner (runs/r19-signoff.rst)
    * - I11
      - serious
      - r16 to r18: 116 register clock pins over 150 ps at tt. They hang on
@@ -326,5 +335,29 @@ check that shows the fix and what is still open.
      - The clock-tree stage gives each group of pins over 0.21 ns at ss a
        clock buffer of its own, ahead of the group balancing and the repairs
        (9597379).
-     - Trial at global route in runs/r18-eco2.rst: 0 pins over 150 ps at tt
-       on placement parasitics, against 209; no sign-off figure yet
+     - r19: sign-off's clock-pin slew at tt passes in both modes
+       (runs/r19-signoff.rst). Port skew of ``clk`` stays open (0.625 ns at
+       the head of scan chain 3)
+   * - I12
+     - moderate
+     - r16 to r18: the hand-off timing model reads the ``reg_irq`` and
+       ``reg_rdata`` clock-to-output figures 90 to 230 ps earlier than the
+       block at ss. Their port buffers sat 300 to 776 um from their pins,
+       and the model cannot hold the long wire behind an output pin.
+     - Placement moves each port's own buffer to the core edge beside its
+       pin (04add1e).
+     - r20, to the detailed route only: the register port's output buffers
+       sit 62 to 90 um from their pins. The views' model check has not run
+       on a layout with the change
+   * - I13
+     - moderate
+     - r19: seven record SRAM address pins (``u_rec0``, ``u_rec3``) over the
+       0.75 ns slew limit at ss, each on a net that one ``buf_16`` drives
+       700 to 800 um; and the head of scan chain 3 behind nested clock gates
+       sets the port skew of ``clk`` at 0.625 ns.
+     - Scan stitching swaps a chain head behind two clock gates with the
+       nearest register of its first run behind at most one (40595e1). The
+       address nets have no fix yet.
+     - Global placement at 40595e1 swaps the heads of chains 1, 3 and 7;
+       no routed run yet. Both misses are listed in ``signoff/pending``
+       with r19's figures

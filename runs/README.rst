@@ -179,3 +179,21 @@ table.
      - 301 after repair
      - not routed
      - not measured
+   * - r19 lane output registers and clock-pin buffers through sign-off
+     - r18 trial's stages to global route (9597379, six threads); detailed route, ECO, finish, sign-off and own checks of 0ce3b80
+     - GDS, whole sign-off run, own checks, views
+     - +0.219 after the detailed route; +0.2315 at sign-off
+     - 0 at sign-off
+     - +0.0467 at sign-off (met at every corner in both modes)
+     - 301 after repair
+     - SIGNOFF FAIL (clocks and electrical open; slack only on its stale pending row); 26 checks pass
+     - 1,315,270 (sign-off cell area)
+   * - r20 trial: refitted RC table, margins, port buffers
+     - 04add1e, from synthesis, six threads
+     - detailed route
+     - placement +0.474, clock tree -0.715, global route -0.115, detailed route +0.288
+     - -0.72 at global route, 0 after the detailed route
+     - +0.024 at global route
+     - 292 after repair
+     - not run
+     - 3,652,610 design placed, 50%

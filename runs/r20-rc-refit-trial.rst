@@ -99,10 +99,22 @@ core margin is 62 um), against 300 to 776 um in r18. Whether the views'
 model check then passes was not measured, since no views were written from
 this trial.
 
+First ECO pass
+--------------
+
+The first ECO pass then ran with four threads beside r19 (``make eco
+FLOW_THREADS=4``). It repaired hold from -0.009 to +0.050 ns with setup
+unchanged at +0.288 ns (84 new or resized cells, 465 nets rerouted), and its
+routed database reads +0.282 ns setup and +0.047 ns hold with its own
+extraction. The antenna rounds went 227, 40, 5, 4 and 0 nets. One slew miss
+is left (``wire12968/A``, 1.60 ns), behind a ``clkbuf_2`` that the pass's
+own ``repair_design`` placed on a long net; r19's first pass left one of the
+same kind (a ``clkbuf_1`` into ``u_rec3``'s ``addr1[3]``, 4.50 ns), which its
+second pass sized up.
+
 Not done
 --------
 
-The trial ran no ECO to completion, no fill, GDS or sign-off, and no own
-check. Its ECO pass was started with four threads beside r19 and stopped
-when the session ended. Six threads give other results than the eight of a
-release run, so its figures show the direction, not the release's values.
+The trial ran no second ECO pass, no fill, GDS or sign-off, and no own
+check. Six and four threads give other results than the eight of a release
+run, so its figures show the direction, not the release's values.

@@ -36,6 +36,10 @@ the signed-off database. The runs quoted are:
    * - r12
      - RTL of ac67679 with the stages of d6a9e27, ``make grt`` from a clean build
        folder, eight threads
+   * - r19
+     - ``make signoff`` at 0ce3b80 on the frozen RTL, GDS and the whole
+       ``signoff run`` (both modes, three corners); SIGNOFF FAIL on port skew
+       and seven slew misses, so not the signed-off database
 
 Pins
 ----
@@ -462,23 +466,23 @@ parent's and comes on top.
      - Value
      - Source and status
    * - Drop on ``VDD``
-     - 0.410% (7.38 mV)
-     - r09 on r08's routed database, placeholder
+     - 0.45% (8.12 mV)
+     - r19 sign-off run, placeholder
    * - Drop on ``VSS``
-     - 0.412% (7.41 mV)
-     - r09 on r08's routed database, placeholder
+     - 0.46% (8.21 mV)
+     - r19 sign-off run, placeholder
    * - Block power
-     - 155.9 mW, about 87 mA per rail
-     - r08 sign-off run, placeholder
+     - 153.15 mW, about 85 mA per rail
+     - r19 sign-off run, placeholder
    * - Current density
      - not judged
      - no run
 
-r08's database carries an earlier netlist and an unfinished route, and its die
-is 2.76 um narrower than the frozen one. The drop ran from about 2.3 mV at the
-west edge to 6.7 mV at the die centre, worst at the preamble SRAM. The drop,
-the power and the current per rail must be measured on the signed-off
-database before the parent fixes its share.
+r19 runs on the frozen RTL and outline, so this level uses about 0.46 of the
+3 points, a sixth of the budget. r08's drop on an earlier netlist ran from
+about 2.3 mV at the west edge to 6.7 mV at the die centre, worst at the
+preamble SRAM. The figures must be read again on the signed-off database
+before the parent fixes its share.
 
 Scan
 ----
@@ -726,13 +730,14 @@ run's database and reports.
      - slow corner only: r11 and r12 above
      - ``mean_clock_arrival`` on the final database, sign-off ``clocks``
    * - Port-register spread about the mean
-     - r08: 2.01 ns (``clk``), 2.56 ns (``reg_clk``)
+     - r19: 0.625 ns on ``clk`` (the head of scan chain 3), the other clocks
+       within 0.5 ns; r08: 2.01 ns (``clk``), 2.56 ns (``reg_clk``)
      - sign-off ``clocks``
    * - Static IR drop per rail
-     - 0.410% and 0.412% (r09 on r08)
+     - 0.45% and 0.46% (r19)
      - sign-off ``ir``
    * - Block power and current per rail
-     - 155.9 mW (r08)
+     - 153.15 mW (r19)
      - sign-off ``power``
    * - Chain length and shift time
      - 1,719 registers, about 86 us (r09)

@@ -178,7 +178,7 @@ through detailed routing, the ECO stage of f8129d7, the finish stage and the
 whole sign-off run of 2e8a178; r18 with the stages of r16 through detailed
 routing and the ECO, finish, sign-off and own-check steps of 0621182; r19
 with the stages to global route of r18's trial of 9597379 and the later
-steps of 0ce3b80; r20 with the stages of 04add1e to the detailed route).
+steps of 0ce3b80; r20 with the stages of 04add1e to the first ECO pass).
 
 ## Use
 

@@ -43,12 +43,13 @@ DRT_HASH := $(call hash,flow/drt.tcl,$(GRT_HASH) $(DRT_END_ITER))
 ECO_REROUTE ?= changed
 # ECO_ELECTRICAL names the electrical steps of the ECO ahead of repair_design:
 # clock gives register clock pins over the clock slew limit buffers of their
-# own (flow/eco_clock.tcl); size sizes up the buffers and inverters that drive
-# pins over the slew limit, and buffer adds buffers beside the far loads of
-# nets whose driver is strongest already (flow/eco_slew.tcl); none runs none.
+# own (flow/eco_clock.tcl); buffer puts a buffer halfway along a signal net
+# whose slow loads lie 250 um or more from the driver, and size sizes up the
+# buffers and inverters that drive the other slow nets (flow/eco_slew.tcl);
+# none runs none.
 # The second pass (ECO2) repeats the ECO on the first one's routed database.
-ECO_ELECTRICAL ?= none
-ECO2_ELECTRICAL ?= size
+ECO_ELECTRICAL ?= size buffer
+ECO2_ELECTRICAL ?= size buffer
 ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
 	$(DRT_HASH) $(ECO_REROUTE) $(ECO_ELECTRICAL))
 ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\

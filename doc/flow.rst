@@ -775,18 +775,53 @@ stage ends by extracting its routed database at both corners and timing it
 -0.058 ns and hold +0.040 ns, where r16's sign-off had found -0.788 ns.
 ``ECO_ELECTRICAL`` names electrical steps ahead of the repairs: ``clock``
 gives register clock pins over the typical-corner clock slew limit clock
-buffers of their own (``flow/eco_clock.tcl``); ``size`` gives a buffer or
-inverter that drives a pin over the slew limit the strongest cell of its
-family, and ``buffer`` puts a buffer beside the far loads of a net whose
-driver is strongest already (``flow/eco_slew.tcl``). On r17 all three together
-made setup -0.501 ns and left a new slew miss at a buffer placed at its loads'
-centroid (runs/r17-eco.rst), so the first pass runs none of them.
+buffers of their own (``flow/eco_clock.tcl``); ``size`` and ``buffer`` work on
+the nets with an input pin over 0.70 ns at ss (``flow/eco_slew.tcl``, which
+lists each net and what it did in ``reports/eco_slew.txt``). On r17 all three
+together made setup -0.501 ns and left a new slew miss at a buffer placed at
+its loads' centroid (runs/r17-eco.rst): the long wire lay ahead of the new
+buffer, whose input took the slow slew, and the new clock buffers moved the
+latencies that setup and hold had been repaired against. The steps now work
+as follows, and both passes run ``size buffer``:
+
+* A signal net whose slow loads lie 250 um or more from the driver gets a
+  ``buf_16`` halfway along its wire, and every load beyond that point moves
+  to it. Halfway is the middle of the longest run of the net's route guides;
+  where that lies on an SRAM, outside the core or within 10 um of either,
+  it is the point nearest halfway along either L-shaped path from the driver
+  to the slow loads that does not. A net with no such point is left as it is.
+* On a shorter net, or one without a place for a buffer, a buffer or inverter
+  short of its family's strongest is sized up. Clock nets are only sized,
+  whatever their length.
+
+The nets concerned are the SRAM address and data nets. On r20's detailed
+route about 40 signal nets had pins over 0.75 ns at ss, nearly all into SRAM
+pins 400 to 800 um from their driver, and r19 signed off with seven of them
+open. Their routed wire runs beside the other bits of its bus: r19's
+``net10020`` has 2.0 kOhm and 0.24 pF, of which 0.14 pF couples to two
+neighbours, which the placement estimate does not see, so ``repair_design``,
+which buffers by that estimate, leaves them. On r20's routed database the
+step puts 24 buffers on such nets and sizes 17 drivers (runs/r20e-eco.rst).
+Seven nets get nothing: the record address nets into the west edges of
+``u_rec0`` and ``u_rec3``. Their driver sits in the gap west of the next
+SRAM, and the wire climbs to the channel between the record SRAM row and the
+die edge, runs 740 to 780 um along it and comes down to the pin. That channel
+lies outside the core and has no site, so no buffer can go halfway; placed
+there, legalization took the buffers back to their drivers, 380 to 400 um
+away. The placement estimate cannot see this either, since its Steiner tree
+runs straight through the SRAM.
+
+The signal repairs (``repair_design`` and setup repair) keep to the synthesis
+cell set: with the clock-tree cells allowed, ``repair_design`` put
+``clkbuf_1`` and ``clkbuf_2`` cells on long signal nets (r19: 4.50 ns into
+``u_rec3``'s ``addr1[3]``; r20: 1.58 ns out of ``wire18896``). Hold repair gets
+the stage's list back, with its delay cells.
 
 The first pass's reroute moves wires after its repairs: on r17 setup was
 +0.083 ns after the repairs and -0.058 ns routed. The stage ``eco2`` therefore
 repeats the pass, with the same scripts, on the first one's routed database
 and extraction, in ``build/flow/eco2`` (``ECO2_ELECTRICAL``, by default
-``size``). Sizing alone on r17's ECO database took the nets with pins over
+``size buffer``; it was ``size`` up to r20). Sizing alone on r17's ECO database took the nets with pins over
 0.75 ns at ss from 19 to 8 with the slack unchanged, among them the rx_clk
 net to the capture SRAMs (``u_cap0/wire24274``, 1.52 ns), which a
 ``clkbuf_2`` drove over 700 um. The finish stage reads the second pass's

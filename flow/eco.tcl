@@ -55,8 +55,15 @@ foreach step $electrical {
 }
 if {"clock" in $electrical} { source flow/eco_clock.tcl }
 if {"size" in $electrical || "buffer" in $electrical} { source flow/eco_slew.tcl }
+# The signal repairs keep to the synthesis cell set. With the clock-tree
+# cells allowed, repair_design put clkbuf_1 and clkbuf_2 cells on long signal
+# nets (r19: 4.50 ns into u_rec3 addr1[3]; r20: 1.58 ns out of wire18896).
+# Hold repair gets the stage's list back, with its delay cells.
+set_dont_use [read_list $tech/synth_dont_use.txt]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+unset_dont_use [read_list $tech/synth_dont_use.txt]
+set_dont_use [read_list $tech/dont_use.txt]
 repair_timing -hold -hold_margin 0.05
 eco_report repaired
 report_checks -path_delay max -group_path_count 10 -format end > $out/reports/eco_setup_ends.txt

@@ -2,12 +2,20 @@
 # r17's routed database has them on clock nets that the SRAM clock balance
 # and scan hold buffers drive with clkbuf_1 and clkbuf_2 over up to 700 um
 # (rx_clk to the capture SRAMs), which repair_design does not touch, and on
-# long nets into SRAM data pins behind a buf_12. A buffer or inverter short of
-# its family's strongest that drives a pin over the limit is sized up (step
-# size); a net whose driver is strongest already gets a buffer beside its far
-# loads (step buffer). r17e's buffers, placed at their loads'
-# centroid, left a long wire ahead of one of them (2.96 ns).
+# long nets into SRAM data pins behind a buf_12. r20's detailed route has
+# about 40 signal nets over 0.75 ns at ss, nearly all into SRAM address and
+# data pins 400 to 800 um from their driver, where the routed wire runs beside
+# its neighbours of the same bus (net10020 of r19: 2.0 kOhm and 0.24 pF, of
+# which 0.14 pF couples to two neighbours). The placement estimate sees no
+# such coupling, and repair_design, which buffers by that estimate, leaves
+# them.
+# Step buffer: a net whose loads over the limit lie at least split_length from
+# its driver gets a buffer halfway along, which drives those loads. r17e's
+# buffers, placed at their loads' centroid, left the long wire ahead of the
+# buffer, and its input took the slow slew (2.96 ns). Step size: on a shorter
+# net, a buffer or inverter short of its family's strongest is sized up.
 set slew_limit 0.70
+set split_length 250
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strongest {
@@ -31,42 +39,164 @@ foreach pin [get_pins -hierarchical *] {
     dict set slow_nets [get_full_name $net] $net
 }
 
+proc pin_xy {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} { error "eco_slew: no location for [get_full_name $pin]" }
+    return [list $x $y]
+}
+
+# The SRAMs: a point inside one or within 10 um of one is no place for a
+# buffer.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# The core's rows end at the SRAM rows' outer edges: the channel between the
+# record SRAM row and the die edge, where r20's record address nets run for
+# 700 um, has no site, and legalization took buffers planned there back to
+# their drivers, 380 to 400 um away. A point outside the core counts as
+# inside an SRAM.
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+proc in_macro {x y {margin_um 10}} {
+    set margin [expr {$margin_um * $::dbu}]
+    lassign $::core_box x0 y0 x1 y1
+    if {$x < $x0 + $margin || $x > $x1 - $margin || $y < $y0 + $margin || $y > $y1 - $margin} { return 1 }
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} { return 1 }
+    }
+    return 0
+}
+
+# The point at a share of the way along one of the two L-shaped paths from
+# the driver to the far loads, nearest to halfway and outside the SRAMs.
+# r20's address nets run along the SRAM rows, where the plain halfway point
+# lies on an SRAM and legalization moved a buffer to 61 um from its far load.
+proc split_point {dx dy cx cy} {
+    set w [expr {abs($cx - $dx)}]
+    set h [expr {abs($cy - $dy)}]
+    set length [expr {$w + $h}]
+    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+        set step [expr {$share * $length}]
+        foreach first {x y} {
+            if {$first eq "x"} {
+                set along_x [expr {min($step, $w)}]
+                set along_y [expr {$step - $along_x}]
+            } else {
+                set along_y [expr {min($step, $h)}]
+                set along_x [expr {$step - $along_y}]
+            }
+            set x [expr {$dx + ($cx >= $dx ? 1 : -1) * $along_x}]
+            set y [expr {$dy + ($cy >= $dy ? 1 : -1) * $along_y}]
+            if {![in_macro $x $y]} { return [list $x $y $share] }
+        }
+    }
+    return {}
+}
+
+# The middle of the longest run of the net's route guides, where it lies
+# outside the SRAMs. r20's address nets leave their driver, climb to the
+# channel beside an SRAM row, run along it for up to 740 um (net8557 on met1)
+# and come back down to the pin, so the middle of the long run is about
+# halfway along the wire.
+proc guide_point {net} {
+    set best 0
+    set point {}
+    foreach guide [[sta::sta_to_db_net $net] getGuides] {
+        set box [$guide getBox]
+        set length [expr {max([$box dx], [$box dy])}]
+        if {$length <= $best} continue
+        set best $length
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $length]
+    }
+    if {$point eq {} || $best < 100 * $::dbu} { return {} }
+    if {[in_macro {*}[lrange $point 0 1]]} { return {} }
+    return $point
+}
+
 set resizes {}
 set inserts {}
+set report [open $out/reports/eco_slew.txt w]
+puts $report "# Generated by flow/eco_slew.tcl: nets with input pins over $slew_limit ns at ss"
+puts $report "# net driver master far_loads distance_um action"
 dict for {net_name net} $slow_nets {
     set driver [get_pins -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} continue
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     set family [family_of $master]
-    if {[dict exists $strongest $family] && $master ne [dict get $strongest $family]} {
-        if {"size" in $electrical} { lappend resizes $cell [dict get $strongest $family] }
-        continue
-    }
-    if {"buffer" ni $electrical} continue
 
-    # A buffer beside the loads whose slew is over the limit
+    # The loads over the limit and their distance from the driver
     set far {}
     set sx 0
     set sy 0
     foreach load [get_pins -of_objects $net -filter "direction==input"] {
         if {[get_property $load slew_max] <= $slew_limit} continue
-        set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
-        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [pin_xy $load] x y
+        incr sx $x
+        incr sy $y
         lappend far $load
     }
     if {[llength $far] == 0} continue
     set count [llength $far]
-    set buffer [expr {[string match *clk* $master] ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
-    lappend inserts $net $far $buffer [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]]
+    set cx [expr {double($sx) / $count}]
+    set cy [expr {double($sy) / $count}]
+    lassign [pin_xy $driver] dx dy
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+    set line [format "%s %s %s %d %.0f" $net_name [get_full_name $driver] $master $count $distance]
+
+    # Clock nets are only sized: a new clock buffer moves the latencies that
+    # setup and hold were repaired against (r17e)
+    set clock_net [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+    set point {}
+    if {$distance >= $split_length && !$clock_net && "buffer" in $electrical} {
+        set point [guide_point $net]
+        if {$point ne {}} {
+            lassign $point bx by run
+            set where [format "the middle of its longest guide run (%.0f um)" [expr {$run / $dbu}]]
+        } else {
+            set point [split_point $dx $dy $cx $cy]
+            if {$point ne {}} {
+                lassign $point bx by share
+                set where [format "%.2f of the way" $share]
+            }
+        }
+    }
+    if {$point ne {}} {
+        # Every load beyond the buffer moves to it with the slow ones, antenna
+        # diodes of the far part of the old route among them
+        set reach [expr {abs($bx - $dx) + abs($by - $dy)}]
+        set moved $far
+        foreach load [get_pins -of_objects $net -filter "direction==input"] {
+            if {$load in $far} continue
+            lassign [pin_xy $load] x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend moved $load }
+        }
+        set buffer [expr {[string match *clk* $master] ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
+        lappend inserts $net $moved $buffer [list [expr {$bx / $dbu}] [expr {$by / $dbu}]]
+        puts $report [format "%s buffer %s at (%.1f, %.1f), %s, %d loads" $line $buffer \
+            [expr {$bx / $dbu}] [expr {$by / $dbu}] $where [llength $moved]]
+    } elseif {[dict exists $strongest $family] && $master ne [dict get $strongest $family] && "size" in $electrical} {
+        lappend resizes $cell [dict get $strongest $family]
+        puts $report "$line size [dict get $strongest $family]"
+    } else {
+        puts $report "$line none"
+    }
 }
+close $report
 
 # Buffers go in before any cell is resized, since insert_buffer refuses a
 # netlist that was edited since the parasitics were read
 set added 0
 foreach {net far buffer location} $inserts {
-    insert_buffer -buffer_cell $buffer -net $net -load_pins $far -location $location -buffer_name eco_slew_$added
+    set load_count [llength $far]
+    set net_arg [expr {$load_count > 1 ? [list -net $net] : {}}]
+    set new [insert_buffer -buffer_cell $buffer {*}$net_arg -load_pins $far -location $location \
+        -buffer_name eco_slew_[file tail $out]_$added -net_name eco_slew_net_[file tail $out]_$added]
+    puts "eco_slew: [get_full_name $net] to $load_count loads through $new"
     incr added
 }
 set resized 0

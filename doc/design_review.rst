@@ -270,8 +270,10 @@ check that shows the fix and what is still open.
      - ``runs/r08-rc-fit.rst``: 79.3% (a miss, listed in ``signoff/pending``).
        r18 read 47.4% with that table; refitted to r18's final route
        (04add1e) it reads 74.7% there, still a miss, and the margins measured
-       again with it are 0.70, 0.35, 0.15 ns (``runs/r20-rc-refit-trial.rst``,
-       tried to the detailed route only)
+       again with it are 0.70, 0.35, 0.15 ns (``runs/r20-rc-refit-trial.rst``).
+       r21, the first sign-off run with that table in every stage: 74.3% on
+       a route its fit never saw (a miss, listed in ``signoff/pending``), and
+       the stage-margin check passes (runs/r21-signoff.rst)
    * - I7
      - moderate
      - ``make signoff`` and ``make views`` have never run as targets from a
@@ -287,8 +289,12 @@ check that shows the fix and what is still open.
        every own check but RC correlation passes (runs/r18-eco2.rst). r19:
        ``make signoff`` at 0ce3b80 with the stages to global route of r18's
        trial; slack passes, clocks and electrical stay open
-       (runs/r19-signoff.rst). No run of ``make signoff`` from an empty
-       build folder has been made since r16
+       (runs/r19-signoff.rst). r21: the flow at 82dd703 from an empty build
+       folder, in three make steps (``make drt`` at 98b7ba1 with the same
+       stage inputs, ``make eco`` and ``make signoff``) with different
+       thread counts, then ``make views`` and ``make check-views``: SIGNOFF
+       OPEN with clocks and electrical open, 27 checks passing
+       (runs/r21-signoff.rst)
    * - I8
      - serious
      - r13 after global route: 361 endpoints fail setup (-2.84 ns). Most start
@@ -325,7 +331,8 @@ check that shows the fix and what is still open.
        the cell that drives its D pin (9597379).
      - r19: +0.219 ns after the detailed route, +0.232 ns after both ECO
        passes, and setup and hold pass at sign-off in both modes at every
-       corner (runs/r19-signoff.rst)
+       corner (runs/r19-signoff.rst). r21: +0.254 ns after the detailed
+       route, +0.191 ns at sign-off (runs/r21-signoff.rst)
    * - I11
      - serious
      - r16 to r18: 116 register clock pins over 150 ps at tt. They hang on
@@ -336,8 +343,9 @@ check that shows the fix and what is still open.
        clock buffer of its own, ahead of the group balancing and the repairs
        (9597379).
      - r19: sign-off's clock-pin slew at tt passes in both modes
-       (runs/r19-signoff.rst). Port skew of ``clk`` stays open (0.625 ns at
-       the head of scan chain 3)
+       (runs/r19-signoff.rst). r21: 10 pins over again (403 ps), all behind
+       one ``clkbuf_2`` that the global-route stage put on a clock wire;
+       see I14
    * - I12
      - moderate
      - r16 to r18: the hand-off timing model reads the ``reg_irq`` and
@@ -347,8 +355,9 @@ check that shows the fix and what is still open.
      - Placement moves each port's own buffer to the core edge beside its
        pin (04add1e).
      - r20, to the detailed route only: the register port's output buffers
-       sit 62 to 90 um from their pins. The views' model check has not run
-       on a layout with the change
+       sit 62 to 90 um from their pins. r21: the views' model check passes
+       at every corner, 0 of 813 figures over the bar, largest difference
+       -63 ps at ss (runs/r21-signoff.rst)
    * - I13
      - moderate
      - r19: seven record SRAM address pins (``u_rec0``, ``u_rec3``) over the
@@ -357,7 +366,22 @@ check that shows the fix and what is still open.
        sets the port skew of ``clk`` at 0.625 ns.
      - Scan stitching swaps a chain head behind two clock gates with the
        nearest register of its first run behind at most one (40595e1). The
-       address nets have no fix yet.
-     - Global placement at 40595e1 swaps the heads of chains 1, 3 and 7;
-       no routed run yet. Both misses are listed in ``signoff/pending``
-       with r19's figures
+       ECO puts a buffer halfway along long slow nets where a site exists
+       (82dd703); a wide routing rule for the rest was tried and dropped.
+     - r21: port skew passes. Ten SRAM address pins (``u_rec0``,
+       ``u_rec3``, ``u_cap0``) stay over, up to 0.957 ns. Their wire runs in
+       the channel between an SRAM row and the die edge, outside the core,
+       where no buffer can sit; the wide rule ended in ``DRT-0206``
+       (runs/r20e-eco.rst, runs/r21-signoff.rst). A driver per SRAM on the
+       side of its pins, at placement, has not been tried. Listed in
+       ``signoff/pending``
+   * - I14
+     - moderate
+     - r21: the clock pins of the 10 registers beside ``u_cap0``'s second
+       read port are at 403 ps at tt (at most 150). Their clock net is
+       driven by a ``clkbuf_2`` that the global-route stage's
+       ``repair_clock_nets`` put on the clock wire, 280 to 320 um away. At
+       ss it reads 0.628 ns, under the ECO size step's 0.70 ns bar.
+     - None yet. The ECO's size step could judge clock nets by the
+       clock-tree stage's proxy for the tt limit (0.21 ns at ss).
+     - Listed in ``signoff/pending`` with r21's figure

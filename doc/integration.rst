@@ -40,6 +40,10 @@ the signed-off database. The runs quoted are:
      - ``make signoff`` at 0ce3b80 on the frozen RTL, GDS and the whole
        ``signoff run`` (both modes, three corners); SIGNOFF FAIL on port skew
        and seven slew misses, so not the signed-off database
+   * - r21
+     - the flow at 82dd703 from an empty build folder through the whole
+       ``signoff run`` and ``make views``; SIGNOFF OPEN on twelve slew misses
+       at ss and ten clock pins at tt, so not the signed-off database
 
 Pins
 ----
@@ -466,20 +470,20 @@ parent's and comes on top.
      - Value
      - Source and status
    * - Drop on ``VDD``
-     - 0.45% (8.12 mV)
-     - r19 sign-off run, placeholder
+     - 0.44% (7.91 mV)
+     - r21 sign-off run, placeholder
    * - Drop on ``VSS``
-     - 0.46% (8.21 mV)
-     - r19 sign-off run, placeholder
+     - 0.44% (7.99 mV)
+     - r21 sign-off run, placeholder
    * - Block power
-     - 153.15 mW, about 85 mA per rail
-     - r19 sign-off run, placeholder
+     - 149.5 mW, about 83 mA per rail
+     - r21 sign-off run, placeholder
    * - Current density
      - not judged
      - no run
 
-r19 runs on the frozen RTL and outline, so this level uses about 0.46 of the
-3 points, a sixth of the budget. r08's drop on an earlier netlist ran from
+r21 runs on the frozen RTL and outline, so this level uses about 0.44 of the
+3 points, under a sixth of the budget (r19: 0.46). r08's drop on an earlier netlist ran from
 about 2.3 mV at the west edge to 6.7 mV at the die centre, worst at the
 preamble SRAM. The figures must be read again on the signed-off database
 before the parent fixes its share.
@@ -730,14 +734,15 @@ run's database and reports.
      - slow corner only: r11 and r12 above
      - ``mean_clock_arrival`` on the final database, sign-off ``clocks``
    * - Port-register spread about the mean
-     - r19: 0.625 ns on ``clk`` (the head of scan chain 3), the other clocks
-       within 0.5 ns; r08: 2.01 ns (``clk``), 2.56 ns (``reg_clk``)
+     - r21: every clock within 0.5 ns (sign-off ``clocks``, port skew
+       passes); r19: 0.625 ns on ``clk`` (the head of scan chain 3); r08:
+       2.01 ns (``clk``), 2.56 ns (``reg_clk``)
      - sign-off ``clocks``
    * - Static IR drop per rail
-     - 0.45% and 0.46% (r19)
+     - 0.44% and 0.44% (r21)
      - sign-off ``ir``
    * - Block power and current per rail
-     - 153.15 mW (r19)
+     - 149.5 mW (r21)
      - sign-off ``power``
    * - Chain length and shift time
      - 1,719 registers, about 86 us (r09)

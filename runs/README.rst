@@ -197,3 +197,21 @@ table.
      - 292 after repair
      - not run
      - 3,652,610 design placed, 50%
+   * - r20e ECO slew steps on r20's detailed route (and a copy of r21's)
+     - 82dd703; f4a2614 and 35f944a (wide rule, not adopted)
+     - first ECO pass, in part
+     - +0.288 after the repairs
+     - 0
+     - +0.050 after the repairs
+     - 292 (r20's)
+     - 0 router violations; the wide rule ended in DRT-0206
+     - not measured
+   * - r21 the flow from an empty build folder through sign-off
+     - stages to the detailed route of 98b7ba1; ECO, finish, sign-off and own checks of 82dd703
+     - GDS, whole sign-off run, own checks, views
+     - placement +0.474, clock tree -0.715, global route -0.113, detailed route +0.254; +0.191 at sign-off
+     - -0.85 at global route, 0 at sign-off
+     - +0.0525 at sign-off (met at every corner in both modes)
+     - 275 after repair
+     - SIGNOFF OPEN (clocks and electrical open); 27 checks pass
+     - 1,251,800 (sign-off cell area)

@@ -8,7 +8,7 @@ quantized error), and keeps a record per modem: error energy for MER, amplitude
 and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
 `uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
 
-![routed layout, run r19 (met1 to met4)](runs/r19-layout.png)
+![routed layout, run r21 (met1 to met4)](runs/r21-layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and records are in [doc/interface.rst](doc/interface.rst), and the
@@ -32,22 +32,22 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Frozen outline | 1.5:1 at 46% | core 3,305.56 x 2,195.04 um (7,255,836 um2), die 3,427.92 x 2,320.16 um (7,953,323 um2) | floorplan of 301f799 |
 | Early sign-off (constraints, taps) | pass | pass | r04; clean-clone CI run at 160194c |
 | Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | +0.101 ns (TNS 0, hold +0.392 ns) | r08, placement at 211b586 |
-| Setup after the clock tree, mode func | no violation | -0.535 ns (TNS -3.60); after global route -0.676 ns (TNS -8.62), worst at the lane tap sums in `u_eq`; after the detailed route +0.219 ns with extraction | r19 (stages to global route of r18's trial, 9597379) |
-| Hold after the clock tree, func and scan | no violation | +0.062 ns (func); +0.007 ns after global route | r19 |
-| Global-route overflow | 0 before detailed routing | 301 after repair; r20 292; r15 252; r09 89,178. The detailed route ends with 0 violations all the same | r19; r20; r15; r09 |
-| Placed setup slack | no worse than -0.63 ns | +0.423 ns (TNS 0, hold +0.375), repaired to the margin of 1.40 ns; r20 +0.474 ns with the refitted table and the margin of 0.70 ns | r19; r20 |
-| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r19 whole sign-off run |
-| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `drc`, `lvs` and `antenna` pass | r19 |
-| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL. clocks (port skew 0.625 ns at the head of scan chain 3) and electrical (7 slew misses at ss on record SRAM address pins) are open, each listed in `signoff/pending`; slack failed only on its stale pending row (every slack item passes; the row is now removed); the other 26 checks pass (runs/r19-signoff.rst) | r19 (0ce3b80) |
-| Setup and hold at sign-off, both modes, every corner | no violation | met: setup +0.2315 ns, hold +0.0467 ns (`runs/signoff.csv`); 48 of 49 slack items pass, the 49th being the stale pending row | r19 whole sign-off run |
-| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | port skew of clk 0.625 ns (1 of 82 port registers, `u_eq/taps[19][27]` at the head of scan chain 3, behind two clock gates); clock-pin slew at tt passes (r18: 116 pins over) | r19 whole sign-off run |
-| RTL against the netlist (sign-off `rtl`) | pass | passes on r19's final netlist (42,402 compare points, 61 of them on 20,000 random cycles) | r19 |
-| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r19 (`make own-checks`) |
-| Control outputs known after reset (four-state) | all known | all known | r19, routed netlist |
-| Idle power ratio | at most 15% | 9.44% (tt, nominal extraction, gate-level activity of the idle and workload runs) | r19 final database (`make own-checks`) |
-| RC correlation | within 10% for 90% of nets over 100 um | 47.4% of 21,932 nets with r08's table (a miss; median +9.70%); the table of 04add1e, fitted to r18's route, reads 74.7% on r19's route, which its fit never saw (a miss; median -0.84%) | r19 final database (`make own-checks`, then `scripts/rc_correlation.sh` with the new table) |
-| Stage margins | no endpoint over its stage margin fails | 0: no endpoint fails setup at sign-off (margins 1.40, 0.85, 0.23 and 0.03 ns; 04add1e measures 0.70, 0.35, 0.15 and 0.03 ns, not yet checked on a sign-off run) | r19 (`make own-checks`) |
-| Static IR drop | at most 3% per rail | 0.45% (8.12 mV) on VDD and 0.46% (8.21 mV) on VSS, with feeds at the strap ends on the die edge | r19 whole sign-off run (`ir`) |
+| Setup after the clock tree, mode func | no violation | -0.715 ns (TNS -8.72); after global route -0.113 ns (TNS -0.85); after the detailed route +0.254 ns with extraction (r19: -0.535, -0.676 and +0.219 ns) | r21 (82dd703, from an empty build folder) |
+| Hold after the clock tree, func and scan | no violation | +0.078 ns (func); +0.009 ns after global route | r21 |
+| Global-route overflow | 0 before detailed routing | 275 after repair; r19 301; r15 252; r09 89,178. The detailed route ends with 0 violations all the same | r21; r19; r15; r09 |
+| Placed setup slack | no worse than -0.63 ns | +0.474 ns (TNS 0, hold +0.366), repaired to the margin of 0.70 ns with the refitted table | r21 |
+| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r21 whole sign-off run |
+| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `drc`, `lvs` and `antenna` pass | r21 |
+| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF OPEN (not signed off). clocks (clock-pin slew at tt on 10 capture read registers) and electrical (12 slew misses at ss, 10 of them SRAM address pins) are open, each listed in `signoff/pending`; the other 27 checks pass (runs/r21-signoff.rst) | r21 (82dd703) |
+| Setup and hold at sign-off, both modes, every corner | no violation | met: setup +0.191 ns, hold +0.0525 ns (`runs/signoff.csv`); 48 of 48 slack items pass | r21 whole sign-off run |
+| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | port skew passes (r19: 0.625 ns at the head of scan chain 3); clock-pin slew at tt 403 ps on 10 of 13,970 pins, `cap_dout1_q[0]` behind a `clkbuf_2` on the clock wire (r19 passed) | r21 whole sign-off run |
+| RTL against the netlist (sign-off `rtl`) | pass | passes on r21's final netlist (42,402 compare points, 61 of them on 20,000 random cycles) | r21 |
+| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r21 (`make own-checks`) |
+| Control outputs known after reset (four-state) | all known | all known | r21, routed netlist |
+| Idle power ratio | at most 15% | 9.29% (tt, nominal extraction, gate-level activity of the idle and workload runs) | r21 final database (`make own-checks`) |
+| RC correlation | within 10% for 90% of nets over 100 um | 74.3% of 20,828 nets (a miss; median -0.83%, Pearson 0.974) with the table fitted to r18's route, on a route its fit never saw; r19 with r08's table 47.4% | r21 final database (`make own-checks`) |
+| Stage margins | no endpoint over its stage margin fails | 0: no endpoint fails setup at sign-off (margins 0.70, 0.35, 0.15 and 0.03 ns); at placement sign-off is up to 1.39 ns worse than the stage's slack on some endpoints | r21 (`make own-checks`) |
+| Static IR drop | at most 3% per rail | 0.44% (7.91 mV) on VDD and 0.44% (7.99 mV) on VSS, with feeds at the strap ends on the die edge | r21 whole sign-off run (`ir`) |
 
 ## Closed and open
 
@@ -139,30 +139,40 @@ r20 (runs/r20-rc-refit-trial.rst) tried three changes of 04add1e to the
 detailed route: the per-layer RC table refitted to r18's final route (74.7% of
 nets within 10% there, against 47.4% with r08's table), setup margins
 measured again with it (0.70, 0.35, 0.15 ns), and each port's buffer moved
-beside its pin. It ended global route at -0.115 ns and the detailed route at
-+0.288 ns. The scan stitching of 40595e1 swaps a chain head that sits behind
-two clock gates, the cause of r19's port-skew miss; it has only run through
-global placement.
+beside its pin. The scan stitching of 40595e1 swaps a chain head that sits
+behind two clock gates, the cause of r19's port-skew miss. The ECO's slew
+steps of 82dd703 put a buffer halfway along each long slow net where a site
+exists, and the ECO's signal repairs no longer use clock-tree cells
+(runs/r20e-eco.rst).
 
-Open: port skew of clk, 0.625 ns against 0.5 at the head of scan chain 3.
-Slew: 7 misses at ss, all record SRAM address pins on nets that one
-`buf_16` drives 700 to 800 um. RC correlation is a miss. r19 ran with r08's
-table (47.4%), and the table refitted to r18 reads 74.7% on r19's route,
-which its fit never saw. No
-per-layer table reached 90% on any route, since coupling makes up about half
-of a net's capacitance. The views' model-timing check fails on r19 as on r18:
-62 `reg_*` clock-to-output figures are over the bar (the port buffers sat far
-from their pins, which 04add1e changes), and the model carries no derates. Also open: the hold delay cells that
-scan mode puts on functional crossings from `rx_clk`, the overflow of 301
-before detailed routing, and insertion and group means off the Clocking
-targets (not measured since r11). The size is far above the planned 40,000
-instances (corrected planned size about 110,000). Most of the excess comes
-from the synthesis recipe's area script, which maps adder trees to NAND
-gates. The block is not signed off: only `signoff run` giving SIGNOFF PASS
-would sign it off, and no release has been tagged. `signoff/pending` lists
-every open check with r19's figure and cause. The flow at the current commit
-differs from r19's (the refit, the margins, the port buffers and the scan
-heads), and no sign-off run has been made with it.
+r21 (runs/r21-signoff.rst) is the flow at 82dd703 from an empty build folder
+through the whole sign-off run: `make drt` (at 98b7ba1, whose stage inputs up
+to the detailed route are the same), then `make eco` and `make signoff` at
+82dd703, then `make views` and `make check-views`. Its thread counts differ
+between those steps. Port skew now passes, every slack item passes in both
+modes at every corner (setup +0.191 ns, hold +0.0525 ns), and so do antenna,
+drc, LVS, routing, gatesim, rtl, crossings, IR, power and every function
+check. The views' model check passes at every corner, since the port buffers
+sit beside their pins.
+
+Open: slew at ss, 12 pins over 0.75 ns. Ten are SRAM address pins of
+`u_rec0`, `u_rec3` and `u_cap0`, on nets whose wire runs 690 to 800 um in
+the channel between an SRAM row and the die edge, outside the core. No
+buffer can sit there, a wide routing rule for them ended in a router error,
+and the cause-level fix (a driver per SRAM on the side of its pins) has not
+been made. Clock-pin slew at tt: 10 registers beside `u_cap0` hang on a
+`clkbuf_2` that the global-route stage put on the clock wire. RC correlation
+is a miss: no per-layer table reached 90% on any route, since coupling makes
+up about half of a net's capacitance. The views' comparison with derates
+fails on every figure, since the model carries no derates. Also open: the
+hold delay cells that scan mode puts on functional crossings from `rx_clk`,
+the overflow of 275 before detailed routing, and insertion and group means
+off the Clocking targets (not measured since r11). The size is far above the
+planned 40,000 instances (corrected planned size about 110,000). Most of the
+excess comes from the synthesis recipe's area script, which maps adder trees
+to NAND gates. The block is not signed off: only `signoff run` giving
+SIGNOFF PASS would sign it off, and no release has been tagged.
+`signoff/pending` lists every open check with r21's figure and cause.
 
 Figures come from the runs named in the table, at the commits their records
 give (r03 at c8caf1d, r04 at 99ae263, r05 at 160194c, r06 from the placement of
@@ -178,7 +188,9 @@ through detailed routing, the ECO stage of f8129d7, the finish stage and the
 whole sign-off run of 2e8a178; r18 with the stages of r16 through detailed
 routing and the ECO, finish, sign-off and own-check steps of 0621182; r19
 with the stages to global route of r18's trial of 9597379 and the later
-steps of 0ce3b80; r20 with the stages of 04add1e to the first ECO pass).
+steps of 0ce3b80; r20 with the stages of 04add1e to the first ECO pass;
+r20e with the ECO scripts of 82dd703, f4a2614 and 35f944a; r21 with the
+stages to the detailed route of 98b7ba1 and the later steps of 82dd703).
 
 ## Use
 
@@ -201,7 +213,7 @@ floorplan rules on the final database, scan shift and four-state netlist
 simulations, idle power ratio, RC correlation, stage margins; `make own-faults`
 runs each on its bad input). `make views` writes the hand-off views, and
 `make check-views` compares the abstract's pins with the GDS labels and the
-Liberty models' port timing with the block's own (last on r19's database). On r08's
+Liberty models' port timing with the block's own (last on r21's database). On r08's
 database the commands of both targets ran as separate steps, because its stages
 ran with the first-pass switches (runs/r08-third-pass.rst). Those switches are
 now make variables in the stages' hashes, and `make signoff` refuses a build
@@ -210,4 +222,7 @@ new worktree whose build folder began empty. r18 ran it in a new worktree
 whose build folder already held the stages up to the detailed route, and
 then ran `make views` and `make check-views`. r19 ran it in a new worktree
 whose build folder held the stages up to global route, and then ran
-`make views` and `make check-views`.
+`make views` and `make check-views`. r21 ran the flow from an empty build
+folder, in three make steps with different thread counts (`make drt`,
+`make eco`, `make signoff`), and then ran `make views` and
+`make check-views`.

@@ -382,6 +382,9 @@ check that shows the fix and what is still open.
        driven by a ``clkbuf_2`` that the global-route stage's
        ``repair_clock_nets`` put on the clock wire, 280 to 320 um away. At
        ss it reads 0.628 ns, under the ECO size step's 0.70 ns bar.
-     - None yet. The ECO's size step could judge clock nets by the
-       clock-tree stage's proxy for the tt limit (0.21 ns at ss).
-     - Listed in ``signoff/pending`` with r21's figure
+     - The ECO's size step also sizes up a clock buffer that drives a
+       register clock pin over 0.21 ns at ss, the clock-tree stage's proxy
+       for the tt limit (after r21).
+     - On r21's final database the rule picks ``wire18752`` alone. It has
+       not been through a routed run; listed in ``signoff/pending`` with
+       r21's figure

@@ -793,6 +793,16 @@ as follows, and both passes run ``size buffer``:
 * On a shorter net, or one without a place for a buffer, a buffer or inverter
   short of its family's strongest is sized up. Clock nets are only sized,
   whatever their length.
+* A clock buffer short of the strongest that drives a register clock pin
+  over 0.21 ns at ss is sized up too (step ``size``). 0.21 ns is the
+  clock-tree stage's proxy for sign-off's 150 ps limit at tt. In r21 the clock
+  net of the ten registers beside ``u_cap0``'s second read port had a
+  ``clkbuf_2`` that the global-route stage's ``repair_clock_nets`` put on the
+  clock wire: 0.628 ns at ss, under the 0.70 ns bar, and 403 ps at tt in
+  sign-off. On r21's final database this rule picks that buffer alone (22
+  register clock pins over 0.21 ns on two nets; the other net's driver is a
+  ``clkbuf_16`` already). It came after r21 and has not yet been through a
+  routed run.
 
 The nets concerned are the SRAM address and data nets. On r20's detailed
 route about 40 signal nets had pins over 0.75 ns at ss, nearly all into SRAM

@@ -188,6 +188,39 @@ dict for {net_name net} $slow_nets {
 }
 close $report
 
+# Register clock pins over the clock-tree stage's proxy for the typical-
+# corner clock-pin limit (0.21 ns at ss for 150 ps at tt): a clock buffer
+# short of the strongest that drives them is sized up. In r21 the clock net
+# of the ten registers beside u_cap0's second read port had a clkbuf_2 that
+# the global-route stage's repair_clock_nets put on the clock wire: 0.628 ns
+# at ss, under the slew limit of this step, and 403 ps at tt in sign-off.
+set clock_pin_limit 0.21
+set clock_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[get_property $pin slew_max] <= $clock_pin_limit} continue
+    set net [get_nets -of_objects $pin]
+    dict incr clock_nets [get_full_name $net]
+}
+if {"size" in $electrical} {
+    set handle [open $out/reports/eco_slew.txt a]
+    dict for {net_name count} $clock_nets {
+        set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set family [family_of $master]
+        set line "$net_name [get_full_name $driver] $master $count register clock pins over $clock_pin_limit ns"
+        if {[dict exists $strongest $family] && $master ne [dict get $strongest $family] && $cell ni $resizes} {
+            lappend resizes $cell [dict get $strongest $family]
+            puts $handle "$line size [dict get $strongest $family]"
+        } else {
+            puts $handle "$line none"
+        }
+    }
+    close $handle
+}
+
 # Buffers go in before any cell is resized, since insert_buffer refuses a
 # netlist that was edited since the parasitics were read
 set added 0

@@ -161,7 +161,10 @@ the channel between an SRAM row and the die edge, outside the core. No
 buffer can sit there, a wide routing rule for them ended in a router error,
 and the cause-level fix (a driver per SRAM on the side of its pins) has not
 been made. Clock-pin slew at tt: 10 registers beside `u_cap0` hang on a
-`clkbuf_2` that the global-route stage put on the clock wire. RC correlation
+`clkbuf_2` that the global-route stage put on the clock wire. The ECO's size
+step at the current commit sizes such a buffer up; this has not been through
+a routed run, so the flow at the current commit differs from r21's in that
+step alone. RC correlation
 is a miss: no per-layer table reached 90% on any route, since coupling makes
 up about half of a net's capacitance. The views' comparison with derates
 fails on every figure, since the model carries no derates. Also open: the

@@ -64,8 +64,16 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # 1.06 um tall and must lie in one tile: with the top 0.8 um into a tile (r14)
 # they straddled the tile edge, and 104 tiles along the capture tops had no
 # vertical capacity for them. Record SRAMs
-# run along the north edge against the east side, mirrored about the x axis so
+# run along the north edge towards the east side, mirrored about the x axis so
 # that their read data face the logic. Every channel is at least 60 um wide.
+# The record row stands four global-routing tiles (27.6 um) below the north
+# edge and the same distance west of the east edge, so that its top edges keep
+# their offset on the tile grid and rows of sites lie beyond its outer pins.
+# Flush with both edges (to r24), the write port's pins on the top edge and
+# u_rec3's port 1 pins on the east edge faced the channels outside the core:
+# their nets ran long met1 or met2 there with no site for a buffer halfway
+# (r23: u_rec3 addr0[7] 0.855 ns at ss over 793 um of met1), and antenna
+# diodes for them fell 267 to 279 um from any row (r24, r25g: DPL-0036).
 proc snap {value grid} { return [expr {ceil($value / $grid - 1e-6) * $grid}] }
 proc lift {bottom height} {
     global gcell edge_offset
@@ -104,13 +112,16 @@ foreach name $capture {
 set capture_east $x
 set capture_top [expr {$capture_y + $sram_height}]
 
-set record_y [expr {$core_y1 - $sram_height}]
-set x [expr {$core_x1 - 4 * $sram_width - 3 * $channel}]
+set record_inset [expr {4 * $gcell}]
+set record_y [expr {$core_y1 - $record_inset - $sram_height}]
+set record_top [expr {$record_y + $sram_height}]
+set x [expr {$core_x1 - $record_inset - 4 * $sram_width - 3 * $channel}]
 set record_west $x
 foreach name $record {
     place_macro -macro_name $name -location [list $x $record_y] -orientation MX -exact
     set x [expr {$x + $sram_width + $channel}]
 }
+set record_east [expr {$x - $channel}]
 
 # Preamble SRAM on the capture row's channel, east of the equalizer's area
 set pre_x [snap [expr {$core_x0 + 0.55 * $core_width}] $site_width]
@@ -140,6 +151,9 @@ for {set i 0} {$i < 4} {incr i} {
     set x [expr {$x + $channel + $sram_width}]
 }
 keep_out [expr {$record_west - $channel}] [expr {$record_y - $channel}] $core_x1 $record_y
+# The strips north and east of the record row hold only buffers and diodes
+keep_out [expr {$record_west - $channel}] $record_top $core_x1 $core_y1
+keep_out $record_east $record_y $core_x1 $record_top
 keep_out [expr {$pre_x - $channel}] $pre_y $pre_x [expr {$pre_top + $channel}]
 keep_out [expr {$pre_x + $pre_width}] $pre_y [expr {$pre_x + $pre_width + $channel}] [expr {$pre_top + $channel}]
 keep_out $pre_x $pre_top [expr {$pre_x + $pre_width}] [expr {$pre_top + $channel}]

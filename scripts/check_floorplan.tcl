@@ -76,10 +76,12 @@ set bottoms [lsort -unique [lmap inst $capture { lindex [box $inst] 1 }]]
 result macros [expr {[llength $bottoms] == 1 && [lindex $bottoms 0] - $cy0 < 14.0}] \
     "capture row along the south edge at [join $bottoms ,] um, core edge at $cy0"
 set tops [lsort -unique [lmap inst $record { lindex [box $inst] 3 }]]
-result macros [expr {[llength $tops] == 1 && abs([lindex $tops 0] - $cy1) < 0.01}] \
-    "record row flush with the north edge at [join $tops ,] um, core edge at $cy1"
+# Four global-routing tiles (27.6 um) inside the north and east edges, so
+# that rows of sites lie beyond the row's outer pins
+result macros [expr {[llength $tops] == 1 && abs($cy1 - [lindex $tops 0] - 27.6) < 0.01}] \
+    "record row 27.6 um below the north edge at [join $tops ,] um, core edge at $cy1"
 set east [lindex [box [lindex [row_order $record] end 1]] 2]
-result macros [expr {abs($east - $cx1) < 0.01}] "record row against the east edge at $east um, core edge at $cx1"
+result macros [expr {abs($cx1 - $east - 27.6) < 0.01}] "record row 27.6 um inside the east edge at $east um, core edge at $cx1"
 
 foreach inst $macros {
     lassign [box $inst] x0 y0 x1 y1

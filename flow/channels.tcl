@@ -9,8 +9,18 @@
 # u_rec2, 2.17 kohm, 0.957 ns at ss). met1 gets no capacity in those
 # channels, so their horizontal runs go on met3. met3 carried 14 tracks'
 # worth on average in the north channel, of about 90.
-# The regions start at the core's edge; the global-route cells that straddle
-# it lose their met1 capacity as well.
+# The regions start at the core's edge, and a region adjustment takes only
+# the global-route cells that lie wholly inside it, so the cells that straddle
+# the core's edge keep their met1.
+# The strip north of the record row (3b1062e) has rows but, under its soft
+# blockage, almost no cells. On r28's global route the record address nets ran
+# met1 along it: u_rec3 addr0[7] 773 um in the tiles across the core's north
+# edge, addr1[5] 752 um in those across the row's top edge, each with 11 to 30
+# antenna diodes. The strip loses its met1 too, from one tile below the row's
+# top edge (met1 over the SRAM is blocked anyway). Taking that met1 stopped the
+# antenna repair while the row was flush with the edge (r24, r25g, r26a: the
+# diodes of the top edge's pins fell in the channel, beyond the legalizer's
+# reach); the strip's rows now take them.
 proc channel_rule {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -23,5 +33,21 @@ proc channel_rule {} {
     set_global_routing_region_adjustment [list 0 $core_hi $die_x $die_y] -layer met1 -adjustment 1.0
     set_global_routing_region_adjustment [list 0 0 $die_x $core_lo] -layer met1 -adjustment 1.0
     puts [format "channels: no met1 capacity above %.2f um and below %.2f um" $core_hi $core_lo]
+    set gcell 6.9
+    set x0 {}
+    set top {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match *rec* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {double([$box xMin]) / $dbu}]
+        set y [expr {double([$box yMax]) / $dbu}]
+        if {$x0 eq {} || $x < $x0} { set x0 $x }
+        if {$top eq {} || $y > $top} { set top $y }
+    }
+    if {$x0 eq {}} { error "channels: no record SRAM found" }
+    set x0 [expr {$x0 - 60.0}]
+    set y0 [expr {$top - $gcell}]
+    set_global_routing_region_adjustment [list $x0 $y0 $die_x $die_y] -layer met1 -adjustment 1.0
+    puts [format "channels: no met1 capacity north of the record row, x from %.2f um, y from %.2f um" $x0 $y0]
 }
 channel_rule

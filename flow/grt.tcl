@@ -17,7 +17,26 @@ source flow/channels.tcl
 # Clock ports
 # The wire from each clock port to its root buffer spans half the die, and
 # the tree builder's own repair passes it at its default wire length.
+# repair_clock_nets buffers with the weakest clock buffer, and it buffers
+# long tree nets too, not only the port wires: on r21 a clkbuf_2 from it
+# (wire18752) drove 280 to 320 um to the capture read registers, the clock-pin
+# slew miss at tt, and on r28's first global route clkbuf_1 and clkbuf_2 from
+# it drove 260 to 960 um, two of them to record SRAM clock pins at 2.1 ns at
+# ss. Each buffer it adds is therefore a clkbuf_16.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 repair_clock_nets -max_wire_length 400
+set sized 0
+set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+    if {[$inst getMaster] ne $clkbuf_16} {
+        $inst swapMaster $clkbuf_16
+        incr sized
+    }
+}
+puts "grt: $sized clock-net buffers from repair_clock_nets made clkbuf_16"
 detailed_placement {*}$::legalize
 
 # Clock nets

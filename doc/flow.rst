@@ -342,8 +342,8 @@ For the netlist of the synthesis settings before freeze:
 
 The height is the whole number of 2.72 um rows nearest to the ideal whose top
 lies 0.8 um (within 0.2 um) above a multiple of 6.9 um from the core origin,
-because the record row is flush with the north edge and SRAM top edges on that
-grid route cleanly where 2.5 and 3.6 um did not. 807 rows give 2,195.04 um,
+because the record row's top edges lie a whole number of tiles below it, and
+SRAM top edges on that grid route cleanly where 2.5 and 3.6 um did not. 807 rows give 2,195.04 um,
 0.84 um above the grid. The width then holds the area. Should a netlist be too
 small for the capture row (four SRAMs and five channels, 3,033.7 um) the core
 is widened to it and the lower utilization shows in the report.
@@ -371,10 +371,18 @@ The SRAMs are found by master name and told apart by instance name (``cap``,
   vertical capacity for them in 104 tiles along the capture row. The preamble
   SRAM's top is lifted the same way. Rows are cut 5.2 um around every SRAM, so the
   strip under the row holds no cell.
-* The record row (``u_rec0`` to ``u_rec3``, mirrored about the x axis) is flush
-  with the north and east edges, with a channel west of each SRAM. Port 1's
-  read data face south into the logic. This leaves a 330 um strip in the
-  north-west corner for the register pins.
+* The record row (``u_rec0`` to ``u_rec3``, mirrored about the x axis) stands
+  27.6 um (four global-routing tiles) inside the north and east edges, with a
+  channel west of each SRAM. Port 1's read data face south into the logic.
+  The strip north of the row holds eight rows and the strip east of it rows
+  about 25 um long, both under soft blockages, for buffers and antenna diodes on the write port's pins
+  (top edge) and ``u_rec3``'s port 1 pins (east edge). Until 3b1062e the row was
+  flush with both edges, so those pins faced the routing margin: their nets ran
+  long met1 or met2 there with no site for a buffer halfway (r23: ``u_rec3``
+  ``addr0[7]`` 0.855 ns at ss over 793 um of met1), and antenna diodes for
+  them fell 267 to 279 um from any row, beyond the legalizer's reach (r24,
+  r25g: DPL-0036). This leaves a 300 um strip in the north-west corner for the
+  register pins.
 * ``u_pre`` stands on the channel above the capture row at 55% of the core
   width, east of the equalizer's area, lifted to the same top-edge grid.
 
@@ -746,6 +754,25 @@ therefore taken back out (runs/r22-trials.rst, runs/r24-route.rst). Long met1
 runs also lie in the soft blockages beside the SRAM rows (``net8556`` on
 r23g: 773 um just below ``u_rec2``), where the ECO's buffer step can reach
 them.
+
+From 3b1062e the record row stands 27.6 um inside the north and east edges
+(Floorplan), so rows of sites lie beyond its outer pins. On r28's first global
+route (trial r28a, runs/r28-route.rst) the antenna repair ended with one
+antenna net, but the record address nets now ran met1 along the new strip:
+``u_rec3``'s ``addr0[7]`` 773 um in the tiles across the core's north edge and
+``addr1[5]`` 752 um in those across the row's top edge, with 11 and 30 antenna
+diodes. fb31077 takes met1's capacity away over the strip too, from one tile
+below the row's top edge to the die edge; the strip's rows take the diodes
+that found no site in r24 to r26a. Those runs then went on met3.
+
+The tree builder's clock-wire repair and the stage's own ``repair_clock_nets``
+buffer with the weakest clock buffer, and the stage's call buffers long tree
+nets, not only the port wires. On r21 a ``clkbuf_2`` from it (``wire18752``)
+drove 280 to 320 um to the capture read registers: the clock-pin slew miss at
+tt. On trial r28b (fb31077) ``clkbuf_1`` and ``clkbuf_2`` buffers from it drove
+260 to 960 um, two of them the clock pins of ``u_rec0`` and ``u_rec1`` at
+2.1 ns at ss, with hold at -0.178 ns on their address inputs. From da43d3e each
+buffer that the stage's call adds is made a ``clkbuf_16`` (10 of 16 on r28).
 
 The wire from each clock port to its root
 buffer spans half the die and is buffered every 400 um first. Global routing

@@ -552,11 +552,14 @@ The floorplan has three bands, with data flowing from west to east.
   logic and port 0's write bus runs in the south channel from the capture writer
   at the west end. The write side runs on the 24.4 ns clock and can afford the
   detour, and the read side has half a cycle to a register beside each SRAM.
-* North band: the four record SRAMs in one row against the east edge, mirrored
+* North band: the four record SRAMs in one row towards the east edge, mirrored
   about the x axis, so that port 1's read data face south into the logic and port
-  0's write bus runs in the north channel. That leaves a strip of about 330 um at
-  the north-west corner for the register pins.
-* Central band, about 1,130 um tall: the capture writer and ``sched`` at the west
+  0's write bus runs north of the row. The row stands 27.6 um (four global-routing
+  tiles) inside the north and east edges, so that rows of sites lie beyond its
+  outer pins for buffers and antenna diodes; flush with both edges, those pins
+  faced the routing margin, where nothing can be placed. That leaves a strip of
+  about 300 um at the north-west corner for the register pins.
+* Central band, about 1,100 um tall: the capture writer and ``sched`` at the west
   end by the receiver and allocation pins, ``eq`` in the middle above the capture
   row with its tap file, delay line and lanes together at a lower placement
   density, ``u_pre`` beside ``eq``, then ``resp`` and ``rec`` toward the east under
@@ -586,7 +589,7 @@ sources, with 8 mW for each SRAM. The drop target is 3% of 1.8 V per rail.
      - beside ``sched``
    * - North, west corner
      - ``reg_*``
-     - the 330 um strip west of the record row
+     - the 300 um strip west of the record row
    * - East, centre
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_*``
      - the central band

@@ -416,7 +416,7 @@ commands).
      - 27.14
      - 13.57
      - x = 74.75, then 88.32
-     - north and south edges, about 20 per net on each
+     - north edge 121 ``VDD`` and 122 ``VSS``; south edge about 20 per net
    * - met5
      - horizontal
      - 1.6
@@ -430,9 +430,10 @@ core's south-west corner at (61.18, 62.56) um, and the centres are in die
 coordinates, as ``make power-sources`` wrote them from a database of the frozen
 outline. The SRAM rows cut most met4 straps. On the south edge the met4 pins
 lie in the channels beside the capture SRAMs and east of that row, from
-x = 3,046 um. On the north edge they lie in the strip west of the record SRAMs,
-up to x = 441 um, and in the channels between them. The full list is in
-``signoff/uqa.sources.toml``.
+x = 3,046 um. On the north edge they run the whole width: the record SRAMs
+stand 27.6 um inside the core's north edge (from 3b1062e), and the straps reach
+the edge over the rows of the strip above them. The full list is in
+``signoff/uqa.sources.toml``, written from r28's floorplan database.
 
 The parent's met5 straps must meet the block's on the west and east edges at
 the same pitch and centre lines, and its met4 straps on the north and south
@@ -447,7 +448,7 @@ the whole die on each layer that the block uses, and the block uses met1 to
 met5. The parent cannot route over it. Inside the die edge is a margin of
 61.18 um on the west and east and 62.56 um on the north and south with no
 standard cells. It is not free for the parent either, because it carries the capture SRAMs' write-port
-wiring on the south, the record SRAMs' outer pins on the north, the strap ends
+wiring on the south, the record SRAMs' write-port wiring on the north, the strap ends
 and the pin access. Because the block's cells stay that far from its edge, it
 needs no halo against the parent's cells. The halo that the parent keeps around
 the block has not been agreed. It must leave room to reach the 232 signal pins

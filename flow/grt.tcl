@@ -72,6 +72,80 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# SRAM input pins at the end of long nets
+# Each SRAM input pin more than 150 um from its net's driver gets a buf_8 of
+# its own beside it, just off the SRAM's edge, which drives that pin alone.
+# Without it the pin hangs at the end of the long wire. The SRAM pins carry
+# the small gate area of the LEF copies (0.06 um2), so the antenna repair
+# piled diodes onto such nets, about 11 a round: on r28, u_rec3 addr0[6]
+# had 44 after the detailed route and 55 after the first ECO pass, and
+# net8592 (u_rec3 addr1[5]) 65. The load of those diodes and of the long wire
+# took 15 SRAM pins over the 0.75 ns slew limit at ss, up to 1.03 ns. Pins
+# whose place beside them lies outside the core or within 2 um of another
+# SRAM (the capture row's south edge, over the routing margin) are left as
+# they are.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set core [$block getCoreArea]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend srams $inst }
+}
+proc sram_pin_place {x y} {
+    global core srams dbu
+    set margin [expr {2 * $dbu}]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} { return 0 }
+    foreach sram $srams {
+        set box [$sram getBBox]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} { return 0 }
+    }
+    return 1
+}
+set pin_buffers 0
+set pins_left 0
+foreach sram $srams {
+    set box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$iterm getAvgXY] found px py
+        lassign [$driver getAvgXY] found dx dy
+        if {abs($px - $dx) + abs($py - $dy) <= 150 * $dbu} continue
+        # Off the nearest edge, clear of the rows' 2 um and 5.2 um cut around the SRAM
+        set gaps [list [expr {$px - [$box xMin]}] west [expr {[$box xMax] - $px}] east \
+            [expr {$py - [$box yMin]}] south [expr {[$box yMax] - $py}] north]
+        set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+        set width [$pin_buffer getWidth]
+        set height [$pin_buffer getHeight]
+        switch $edge {
+            west { set bx [expr {[$box xMin] - 4 * $dbu - $width}]; set by [expr {$py - $height / 2}] }
+            east { set bx [expr {[$box xMax] + 4 * $dbu}]; set by [expr {$py - $height / 2}] }
+            south { set bx [expr {$px - $width / 2}]; set by [expr {[$box yMin] - 8 * $dbu - $height}] }
+            north { set bx [expr {$px - $width / 2}]; set by [expr {[$box yMax] + 8 * $dbu}] }
+        }
+        if {![sram_pin_place $bx $by] || ![sram_pin_place [expr {$bx + $width}] [expr {$by + $height}]]} {
+            incr pins_left
+            continue
+        }
+        set name "sram_pin_buf_$pin_buffers"
+        set buffer [odb::dbInst_create $block $pin_buffer $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $iterm disconnect
+        $iterm connect $output
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        incr pin_buffers
+    }
+}
+global_connect
+puts "grt: $pin_buffers SRAM input pins given a buf_8 beside them, $pins_left far pins left without one (no site beside them)"
 detailed_placement {*}$::legalize
 
 pin_access

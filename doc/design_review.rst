@@ -239,6 +239,9 @@ check that shows the fix and what is still open.
        the band's mean density, seed the global placement (8da2b9b). The
        bundle table shows no long bundle from the macro rows, so the macro
        placement stays; the residual overflow sits at the SRAMs' north pins.
+       Later the record row moved 27.6 um inside the north and east edges,
+       so that its outer pins face rows for buffers and diodes (3b1062e;
+       runs/r28-route.rst).
      - ``runs/r10-guides.rst`` (picture and overflow), r12
    * - I4
      - serious
@@ -377,8 +380,16 @@ check that shows the fix and what is still open.
        channel rule (e2b4cff) and the ECO's margin step (2cc69e5) left three
        record address nets at 0.716 to 0.855 ns on r23's detailed route
        (runs/r23-route.rst); routing obstructions in place of the rule
-       stopped the antenna repair (r24, r25g; runs/r24-route.rst). Not yet
-       through sign-off. Listed in ``signoff/pending``
+       stopped the antenna repair (r24, r25g; runs/r24-route.rst). r28
+       (runs/r28-route.rst) moves the record row 27.6 um inside the core's
+       north and east edges (3b1062e) and takes met1 off the strip north of
+       it (fb31077): no record SRAM pin is over the limit at sign-off. Nine
+       misses remain: four ``u_cap0`` address pins at 0.79 to 0.83 ns (nets
+       round the SRAM through the routing margin) and five pins of one
+       ``u_eq`` net at 1.059 ns (a detour from the second ECO pass's
+       reroute). e041590 puts a buffer beside each far SRAM input pin
+       (trial r29g, runs/r29g-pin-buffers.rst), not yet through sign-off.
+       Listed in ``signoff/pending``
    * - I14
      - moderate
      - r21: the clock pins of the 10 registers beside ``u_cap0``'s second
@@ -391,5 +402,8 @@ check that shows the fix and what is still open.
        for the tt limit (after r21).
      - On r21's final database the rule picks ``wire18752`` alone; in r23's
        first ECO pass it sized ``wire18752`` to ``clkbuf_16``
-       (runs/r23-route.rst). Not yet through sign-off; listed in
-       ``signoff/pending`` with r21's figure
+       (runs/r23-route.rst). From da43d3e each buffer that the global-route
+       stage's ``repair_clock_nets`` adds is a ``clkbuf_16``, the cause of
+       the ``clkbuf_2``. r28: sign-off's clocks check passes every item, the
+       clock-pin slew at tt among them (runs/r28-route.rst); the pending row
+       is removed

@@ -44,13 +44,19 @@ the signed-off database. The runs quoted are:
      - the flow at 82dd703 from an empty build folder through the whole
        ``signoff run`` and ``make views``; SIGNOFF OPEN on twelve slew misses
        at ss and ten clock pins at tt, so not the signed-off database
+   * - r28
+     - the flow of da43d3e from an empty build folder through the whole
+       ``signoff run`` and ``make views``, with the record row 27.6 um inside
+       the north and east edges (3b1062e); not signed off: nine slew misses
+       at ss (runs/r28-route.rst), so not the signed-off database
 
 Pins
 ----
 
 Pins are grouped by prefix, each group in a band of one edge
 (``flow/floorplan.tcl``). The bands below are in die coordinates with the origin
-at the south-west corner, worked out from the script on the frozen outline.
+at the south-west corner, worked out from the script on the frozen outline
+with the record row of 3b1062e (27.6 um inside the north and east edges).
 
 .. list-table::
    :header-rows: 1
@@ -65,27 +71,27 @@ at the south-west corner, worked out from the script on the frozen outline.
      - ``rx_*`` (with ``rx_clk``, ``rx_rst_n``)
      - 60
      - met3
-     - y = 548.60 to 1,124.70, the lower half of the central band
+     - y = 549.10 to 1,111.15, the lower half of the central band
    * - West
      - ``clk``, ``rst_n``
      - 2
      - met3
-     - y = 1,124.70 to 1,204.70, 40 um either side of the central band's middle
+     - y = 1,111.15 to 1,191.15, 40 um either side of the central band's middle
    * - West
      - ``alloc_*``
      - 66
      - met3
-     - y = 1,204.70 to 1,780.80, the upper half
+     - y = 1,191.15 to 1,753.20, the upper half
    * - North
      - ``reg_*`` (with ``reg_clk``, ``reg_rst_n``)
      - 86
      - met2 or met4
-     - x = 71.18 to 443.56, the strip west of the record SRAMs
+     - x = 71.18 to 415.96, the strip west of the record SRAMs
    * - East
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met3
-     - y = 1,014.70 to 1,314.70, 150 um either side of the central band's middle
+     - y = 1,001.15 to 1,301.15, 150 um either side of the central band's middle
    * - South
      - none
      - 0
@@ -471,20 +477,20 @@ parent's and comes on top.
      - Value
      - Source and status
    * - Drop on ``VDD``
-     - 0.44% (7.91 mV)
-     - r21 sign-off run, placeholder
+     - 0.44% (7.98 mV)
+     - r28 sign-off run, placeholder
    * - Drop on ``VSS``
-     - 0.44% (7.99 mV)
-     - r21 sign-off run, placeholder
+     - 0.45% (8.08 mV)
+     - r28 sign-off run, placeholder
    * - Block power
-     - 149.5 mW, about 83 mA per rail
-     - r21 sign-off run, placeholder
+     - 150.2 mW, about 83 mA per rail
+     - r28 sign-off run, placeholder
    * - Current density
      - not judged
      - no run
 
-r21 runs on the frozen RTL and outline, so this level uses about 0.44 of the
-3 points, under a sixth of the budget (r19: 0.46). r08's drop on an earlier netlist ran from
+r28 runs on the frozen RTL and outline, so this level uses about 0.45 of the
+3 points, under a sixth of the budget (r21: 0.44, r19: 0.46). r08's drop on an earlier netlist ran from
 about 2.3 mV at the west edge to 6.7 mV at the die centre, worst at the
 preamble SRAM. The figures must be read again on the signed-off database
 before the parent fixes its share.
@@ -735,15 +741,15 @@ run's database and reports.
      - slow corner only: r11 and r12 above
      - ``mean_clock_arrival`` on the final database, sign-off ``clocks``
    * - Port-register spread about the mean
-     - r21: every clock within 0.5 ns (sign-off ``clocks``, port skew
-       passes); r19: 0.625 ns on ``clk`` (the head of scan chain 3); r08:
+     - r28 and r21: every clock within 0.5 ns (sign-off ``clocks``, port
+       skew passes); r19: 0.625 ns on ``clk`` (the head of scan chain 3); r08:
        2.01 ns (``clk``), 2.56 ns (``reg_clk``)
      - sign-off ``clocks``
    * - Static IR drop per rail
-     - 0.44% and 0.44% (r21)
+     - 0.44% and 0.45% (r28)
      - sign-off ``ir``
    * - Block power and current per rail
-     - 149.5 mW (r21)
+     - 150.2 mW (r28)
      - sign-off ``power``
    * - Chain length and shift time
      - 1,719 registers, about 86 us (r09)

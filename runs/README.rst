@@ -233,3 +233,21 @@ table.
      - 214 after repair
      - not run
      - not measured
+   * - r28 the record row 27.6 um inside the north and east edges, met1 off the strip north of it, clkbuf_16 for the global-route stage's clock-wire buffers; from an empty build folder through sign-off (trials r28a and r28b at global route on the way)
+     - 3b1062e to da43d3e (feed points of e0634b7)
+     - whole sign-off run, own checks and views
+     - placement +0.497, clock tree -0.470, global route -0.145, detailed route +0.167, sign-off +0.168
+     - -3.884 at the clock tree, -0.624 at global route, 0 after the detailed route
+     - +0.026 at global route, +0.051 after the ECO passes, +0.0509 at sign-off
+     - 184 after repair
+     - sign-off drc, lvs, routing and antenna pass
+     - 1,255,140
+   * - r29g a buf_8 beside each SRAM input pin over 150 um from its driver, trial of the global route on r28's clock-tree database
+     - e041590
+     - global route
+     - global route -0.109
+     - -0.204 at global route
+     - +0.019 at global route
+     - 203 after repair
+     - not run
+     - not measured

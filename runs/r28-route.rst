@@ -1,5 +1,5 @@
-r28: the record row inside the core's edges, from an empty build folder
-========================================================================
+r28: the record row inside the core's edges, from an empty build folder through sign-off
+=========================================================================================
 
 ``make signoff THREADS=12 FLOW_THREADS=10 SIGNOFF="signoff run
 signoff/uqa.toml --record"`` in a fresh clone, with a build folder that began
@@ -16,7 +16,13 @@ it were not rerun:
   of the record row (``flow/channels.tcl``).
 * r28, at da43d3e: every buffer that the global-route stage's
   ``repair_clock_nets`` adds is a ``clkbuf_16``. From here the run went on
-  to sign-off.
+  to sign-off. During the first ECO pass the clone was pulled to e0634b7,
+  which brings the feed points written from this run's floorplan
+  (``signoff/uqa.sources.toml``, ``make power-sources``) and changes no
+  flow file. Sign-off read them.
+
+After the flow had finished, ``make views FLOW_THREADS=3`` and ``make
+check-views FLOW_THREADS=3`` ran on the final database, alongside sign-off.
 
 Synthesis, the floorplan, placement and the clock trees depend on none of
 fb31077's or da43d3e's files. Their databases are therefore the ones that a
@@ -68,6 +74,16 @@ Stages
      - 
      - 
      - +0.167 ns (0), 0 (31 minutes at 10 threads); 252 antenna nets
+   * - first ECO pass, setup / hold after its route
+     - stopped
+     - 
+     - 
+     - +0.169 ns / +0.038 ns; antenna rounds 252, 36, 4, 0
+   * - second ECO pass, setup / hold after its route
+     - 
+     - 
+     - 
+     - +0.168 ns / +0.051 ns; antenna rounds 8, 0
 
 What each trial showed
 ----------------------
@@ -121,3 +137,140 @@ left over the slew limit: ``u_eq/taps[22][28]`` ``SCD`` at 1.32 ns. Its net,
 from ``u_eq/taps[14][28]`` ``Q`` (``sdfxtp_2``), has four loads within
 141 um. Why it reads 1.32 ns was not looked into before the second pass
 started.
+
+Second ECO pass
+---------------
+
+The second pass found 22 nets with pins over 0.70 ns at ss. It sized 6
+drivers and added 15 buffers; ``repair_design`` resized 5 more cells, and
+hold repair added 3 buffers. Nine of the new buffers went halfway along record
+address nets, in the new strip north of the row (y = 2,244.2 um). Each took
+23 to 67 loads, nearly all of them antenna diodes. Three capture address
+nets (``u_cap0`` ``addr0``) got a ``buf_16`` driver in place of a
+``buf_12``. A fourth already had one, and no site was found for a buffer
+on any of them. The reroute and its two antenna rounds ended with 0
+violations. With extraction, setup read +0.168 ns (TNS 0) and hold +0.051 ns.
+
+Sign-off
+--------
+
+``signoff run signoff/uqa.toml --record`` on the final database, at the end
+of the same ``make signoff``:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 909 s
+           fail slew/func/ss_100C_1v60: 9 pins over; worst u_eq/_15088_/A1 1.059 ns (at most 0.75),
+                u_eq/_18059_/A 1.059 ns (at most 0.75)
+           fail slew/scan/ss_100C_1v60: (the same)
+   PASS  slack        48 of 48 items passed, 914 s
+   FAIL  clocks       22 of 23 items passed, 1158 s
+           fail pending/*: nothing fails under the pending row uqa:clocks: remove the row
+   PASS  ir           2 of 2 items passed, 1332 s
+   PASS  lvs          11 of 11 items passed, 1524 s
+   PASS  routing      6 of 6 items passed, 1630 s
+   PASS  drc          3 of 3 items passed, 2546 s
+           note: density was not checked
+   SIGNOFF FAIL uqa (not signed off): 27 passed; failed: clocks; open: electrical;
+                not applicable: frozen, rebuilt, levels, faults, record
+
+Every clocks item passes, the clock-pin slew at tt among them. r21 missed
+that limit (403 ps on 10 pins). The check fails only because ``signoff/pending``
+still held a row for it. The row has been removed since, so the same
+database would now read SIGNOFF OPEN with electrical alone open. The other
+checks pass too: lock, design, bench, size, coverage, structure, equiv,
+crossings, placement, mutants, gatesim, grid, antenna, power, parasitics,
+corners, macros, rtl, constrained, exceptions, sdc and goals.
+
+``runs/signoff.csv`` holds this run's figures: setup slack +0.168 ns, hold
+slack +0.0509 ns, 7.34 m of wire, 150.2 mW and a cell area of 1,255,140 um2.
+Static IR drop is 0.44% (7.98 mV) on VDD and 0.45% (8.08 mV) on VSS, fed at
+301 VDD and 305 VSS points.
+
+The slew misses at ss
+~~~~~~~~~~~~~~~~~~~~~
+
+No record SRAM pin is among them. The nine pins are:
+
+- five pins of one ``u_eq`` net at 1.059 ns. The net runs from
+  ``u_eq/taps[19][33]`` ``Q`` (``sdfxtp_2``) to ``_15088_/A1``,
+  ``_18059_/A``, ``_10676_/A2`` and ``taps[23][33]`` ``SCD``. The second pass
+  sized ``taps[23][33]`` (``sdfxtp_1`` to ``sdfxtp_2``, its own output over
+  the limit), and legalization moved it 33 um. The pass's incremental global
+  route then gave this net 105 guide boxes, against 16 after the detailed
+  route. The first pass did the same to ``u_eq/taps[22][28]``'s ``SCD`` net
+  (1.32 ns), and the second pass sized that one. Why the incremental route
+  detours so far was not looked into;
+- ``u_cap0`` ``addr0[6]``, ``[5]``, ``[8]`` and ``[2]`` at 0.83, 0.80, 0.79
+  and 0.79 ns. Each is a net from a ``buf_16`` in the channel east of
+  ``u_cap0`` to the pin on the SRAM's west edge. The net goes round the SRAM
+  through the routing margin under the capture row, about 690 um, where no
+  buffer can sit. Three of the four carry 22 antenna diodes and ``addr0[6]``
+  none, so the wire alone takes it over. Their source is the capture writer's
+  ``wr_addr`` registers, which placement put above the channel between
+  ``u_cap0`` and ``u_cap1`` (x = 848 to 862 um), 740 um east of ``u_cap0``'s
+  address pins.
+
+Own checks
+----------
+
+``make own-checks`` ran on the final database at the end of ``make
+signoff``. It failed on rc-correlation alone:
+
+.. code-block:: text
+
+   RESULT scan_shift 8 8 PASS
+   RESULT four_state 1 200 PASS
+   RESULT idle_power_ratio 0.0959 0.15 PASS
+   RESULT rc_correlation 74.9% >=90% FAIL   (15513 of 20700 nets over 100 um within 10%,
+                                             median -0.49%, 90th percentile 16.09%, Pearson 0.985)
+   stage   margin endpoints    worst  10th pct   median
+   place     0.70       691  -1.8243   -0.4402   0.0722
+   cts       0.35      1182  -0.8699    0.0462   0.3045
+   grt       0.15      2186  -0.1013    0.3618   0.9394
+   drt       0.03       976  -0.5705   -0.0224   0.0000
+   RESULT stage_margins 0 0 PASS
+   check_floorplan: 0 failures
+   PASS power_sources: signoff/uqa.sources.toml holds the strap ends of build/flow/6_final.odb
+
+The stage-margin check passes because no endpoint fails setup at sign-off.
+The table shows what the check does not judge. Sign-off is up to 1.82 ns
+worse than placement's own slack on some endpoints, and up to 0.57 ns worse
+than the detailed route's. RC correlation is a miss, as on r21 (74.3%). The
+floorplan check passes with the record row 27.6 um inside the edges.
+
+Views
+-----
+
+``make views`` wrote every view. ``make check-views`` fails only on the
+comparison with derates, as on every earlier run. The model carries no
+derates (doc/integration.rst, Views):
+
+.. code-block:: text
+
+   PASS files: 12 of 12 views present
+   PASS lef pins: 232 signal pins on their edges and layers, 0 misplaced
+   PASS gds labels: 232 of 232 LEF signal pins have a label of their name on their layer inside their rectangle
+   PASS model slow: 813 port figures ..., 0 off by more than the bar, largest difference -70 ps
+   PASS model typical: ... largest difference -42 ps; PASS model fast: ... largest difference -28 ps
+   FAIL derates slow: 813 off, largest -610 ps; typical 813 off, -336 ps; fast 813 off, -221 ps
+
+Layout
+------
+
+``runs/r28-layout.png`` shows met1 to met4 of the final GDS. The record row
+stands inside the north and east edges.
+
+Not done
+--------
+
+The run is not SIGNOFF PASS, so no tag was made. The electrical misses are
+listed in ``signoff/pending`` with this run's figures. e041590 came after
+this run and puts a buffer beside each far SRAM input pin (trial r29g).
+The capture address nets are not fixed by it alone: their long wire stays
+ahead of the new buffer, and ``addr0[6]`` reached 0.83 ns with no diode.
+Two fixes were left for a later run: the ECO reroute's detour, and the place
+of the capture writer's address drivers against ``u_cap0``'s west-edge pins.
+Earlier, at 379a307, r23's first ECO pass had been restarted from its
+detailed route as a fallback. It was stopped in its fourth antenna round,
+after 233, 47, 11 and 4 antenna nets, once r28's ECO was under way.

@@ -8,7 +8,7 @@ quantized error), and keeps a record per modem: error energy for MER, amplitude
 and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
 `uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
 
-![routed layout, run r21 (met1 to met4)](runs/r21-layout.png)
+![routed layout, run r28 (met1 to met4)](runs/r28-layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and records are in [doc/interface.rst](doc/interface.rst), and the
@@ -32,22 +32,22 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Frozen outline | 1.5:1 at 46% | core 3,305.56 x 2,195.04 um (7,255,836 um2), die 3,427.92 x 2,320.16 um (7,953,323 um2) | floorplan of 301f799 |
 | Early sign-off (constraints, taps) | pass | pass | r04; clean-clone CI run at 160194c |
 | Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | +0.101 ns (TNS 0, hold +0.392 ns) | r08, placement at 211b586 |
-| Setup after the clock tree, mode func | no violation | -0.715 ns (TNS -8.72); after global route -0.113 ns (TNS -0.85); after the detailed route +0.254 ns with extraction (r19: -0.535, -0.676 and +0.219 ns) | r21 (82dd703, from an empty build folder) |
-| Hold after the clock tree, func and scan | no violation | +0.078 ns (func); +0.009 ns after global route | r21 |
-| Global-route overflow | 0 before detailed routing | 275 after repair; r19 301; r15 252; r09 89,178. The detailed route ends with 0 violations all the same | r21; r19; r15; r09 |
-| Placed setup slack | no worse than -0.63 ns | +0.474 ns (TNS 0, hold +0.366), repaired to the margin of 0.70 ns with the refitted table | r21 |
-| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r21 whole sign-off run |
-| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `drc`, `lvs` and `antenna` pass | r21 |
-| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF OPEN (not signed off). clocks (clock-pin slew at tt on 10 capture read registers) and electrical (12 slew misses at ss, 10 of them SRAM address pins) are open, each listed in `signoff/pending`; the other 27 checks pass (runs/r21-signoff.rst) | r21 (82dd703) |
-| Setup and hold at sign-off, both modes, every corner | no violation | met: setup +0.191 ns, hold +0.0525 ns (`runs/signoff.csv`); 48 of 48 slack items pass | r21 whole sign-off run |
-| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | port skew passes (r19: 0.625 ns at the head of scan chain 3); clock-pin slew at tt 403 ps on 10 of 13,970 pins, `cap_dout1_q[0]` behind a `clkbuf_2` on the clock wire (r19 passed) | r21 whole sign-off run |
-| RTL against the netlist (sign-off `rtl`) | pass | passes on r21's final netlist (42,402 compare points, 61 of them on 20,000 random cycles) | r21 |
-| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r21 (`make own-checks`) |
-| Control outputs known after reset (four-state) | all known | all known | r21, routed netlist |
-| Idle power ratio | at most 15% | 9.29% (tt, nominal extraction, gate-level activity of the idle and workload runs) | r21 final database (`make own-checks`) |
-| RC correlation | within 10% for 90% of nets over 100 um | 74.3% of 20,828 nets (a miss; median -0.83%, Pearson 0.974) with the table fitted to r18's route, on a route its fit never saw; r19 with r08's table 47.4% | r21 final database (`make own-checks`) |
-| Stage margins | no endpoint over its stage margin fails | 0: no endpoint fails setup at sign-off (margins 0.70, 0.35, 0.15 and 0.03 ns); at placement sign-off is up to 1.39 ns worse than the stage's slack on some endpoints | r21 (`make own-checks`) |
-| Static IR drop | at most 3% per rail | 0.44% (7.91 mV) on VDD and 0.44% (7.99 mV) on VSS, with feeds at the strap ends on the die edge | r21 whole sign-off run (`ir`) |
+| Setup after the clock tree, mode func | no violation | -0.470 ns (TNS -3.88); after global route -0.145 ns (TNS -0.62); after the detailed route +0.167 ns with extraction (r21: -0.715, -0.113 and +0.254 ns) | r28 (da43d3e, from an empty build folder) |
+| Hold after the clock tree, func and scan | no violation | +0.074 ns (func); +0.026 ns after global route | r28 |
+| Global-route overflow | 0 before detailed routing | 184 after repair; r21 275; r19 301; r15 252; r09 89,178. The detailed route ends with 0 violations all the same | r28; r21; r19; r15; r09 |
+| Placed setup slack | no worse than -0.63 ns | +0.497 ns (TNS 0, hold +0.360), repaired to the margin of 0.70 ns with the refitted table | r28 |
+| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r28 whole sign-off run |
+| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `drc`, `lvs` and `antenna` pass | r28 |
+| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL (not signed off): electrical open (9 slew misses at ss: 4 `u_cap0` address pins, 5 pins of one `u_eq` net), listed in `signoff/pending`; clocks failed only on its stale pending row, every clocks item passes, and the row is removed since; the other 27 checks pass (runs/r28-route.rst) | r28 (da43d3e, feed points of e0634b7) |
+| Setup and hold at sign-off, both modes, every corner | no violation | met: setup +0.168 ns, hold +0.0509 ns (`runs/signoff.csv`); 48 of 48 slack items pass | r28 whole sign-off run |
+| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | every clocks item passes, port skew and clock-pin slew at tt among them (r21: 403 ps on 10 pins behind a `clkbuf_2` on the clock wire) | r28 whole sign-off run |
+| RTL against the netlist (sign-off `rtl`) | pass | passes on r28's final netlist (7 of 7 items) | r28 |
+| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r28 (`make own-checks`) |
+| Control outputs known after reset (four-state) | all known | all known | r28, routed netlist |
+| Idle power ratio | at most 15% | 9.59% (tt, nominal extraction, gate-level activity of the idle and workload runs) | r28 final database (`make own-checks`) |
+| RC correlation | within 10% for 90% of nets over 100 um | 74.9% of 20,700 nets (a miss; median -0.49%, Pearson 0.985) with the table fitted to r18's route, on a route its fit never saw; r21 74.3%; r19 with r08's table 47.4% | r28 final database (`make own-checks`) |
+| Stage margins | no endpoint over its stage margin fails | 0: no endpoint fails setup at sign-off (margins 0.70, 0.35, 0.15 and 0.03 ns); sign-off is up to 1.82 ns worse than placement's slack and up to 0.57 ns worse than the detailed route's on some endpoints | r28 (`make own-checks`) |
+| Static IR drop | at most 3% per rail | 0.44% (7.98 mV) on VDD and 0.45% (8.08 mV) on VSS, with feeds at the strap ends on the die edge | r28 whole sign-off run (`ir`) |
 
 ## Closed and open
 
@@ -177,28 +177,49 @@ channels, but the global route's antenna repair then stopped on diodes with
 no site within reach (`DPL-0036`, 1,245 antenna nets left), and they were
 taken out again, so the flow at the current commit is 2cc69e5's. r23's first
 ECO pass was started again from its detailed route at c983638 and stopped
-after its first antenna round, since it could not end in the time left. No
-run has reached sign-off since r21, which stays the last whole sign-off
-run.
+after its first antenna round, since it could not end in the time left.
 
-Open: slew at ss, 12 pins over 0.75 ns on r21, ten of them SRAM address pins
-of `u_rec0`, `u_rec3` and `u_cap0` (see above for what the current flow
-leaves). Clock-pin slew at tt on r21: 10 registers beside `u_cap0` hang on a
-`clkbuf_2` that the global-route stage put on the clock wire; r23's ECO sizes
-it to `clkbuf_16`, not yet through a sign-off run. The flow at the current
-commit differs from r21's in the channel rule, the ECO's clock-buffer rule
-and the ECO's two new slew steps. RC correlation is a miss: no per-layer
+r28 (runs/r28-route.rst) is the last whole sign-off run. It ran `make
+signoff` from an empty build folder. The record row now stands 27.6 um
+inside the north and east edges, so that rows of sites lie beyond its
+outer pins for buffers and antenna diodes (3b1062e). Global route takes met1
+off the strip north of the row (fb31077). Each buffer that the global-route
+stage's `repair_clock_nets` adds is now a `clkbuf_16` (da43d3e): it had used
+`clkbuf_1` and `clkbuf_2` on tree nets of up to 960 um, the cause of r21's
+clock-pin miss. The run was stopped twice after its global route, for the
+second and third of these changes, and each time went on from there. Every
+slack item passes (setup +0.168 ns, hold +0.0509 ns), and so does every
+clocks item. No record SRAM pin is over the slew limit any more. Nine slew
+misses at ss remain. Four are `u_cap0` address pins at 0.79 to 0.83 ns, on
+nets that run about 690 um round the SRAM through the routing margin. Five
+are pins of one `u_eq` net at 1.059 ns, which the second ECO pass's
+incremental reroute sent on a detour. r28's sign-off reads SIGNOFF FAIL
+because its clocks check found a pending row with nothing left under it;
+that row is removed. On r28 the SRAM nets carried 1,590 antenna diodes after
+the global route and up to 88 on one net after the first ECO pass, since
+the SRAM pins' LEF gate area is small. e041590 puts a `buf_8` beside each
+SRAM input pin more than 150 um from its driver. Trial r29g
+(runs/r29g-pin-buffers.rst), on r28's clock-tree database, took the diodes on
+SRAM nets to 97 and setup at global route from -0.145 to -0.109 ns. It has
+not yet been through a detailed route or sign-off.
+
+Closed since r21: the clock-pin slew at tt (r28 passes every clocks item),
+and the record SRAM address slews.
+
+Open: slew at ss, 9 pins over 0.75 ns on r28 (above). The flow at the current
+commit differs from r28's in the SRAM pin buffers of e041590 alone, which
+are not yet through sign-off. RC correlation is a miss: no per-layer
 table reached 90% on any route, since coupling makes up about half of a
 net's capacitance. The views' comparison with derates fails on every figure,
 since the model carries no derates. Also open: the hold delay cells that scan
 mode puts on functional crossings from `rx_clk`, the overflow before detailed
-routing (214 on r23, 275 on r21), and insertion and group means off the
+routing (184 on r28, 275 on r21), and insertion and group means off the
 Clocking targets (not measured since r11). The size is far above the planned
 40,000 instances (corrected planned size about 110,000). Most of the excess
 comes from the synthesis recipe's area script, which maps adder trees to NAND
 gates. The block is not signed off: only `signoff run` giving SIGNOFF PASS
 would sign it off, and no release has been tagged. `signoff/pending` lists
-every open check with r21's figure and cause.
+every open check with r28's figure and cause.
 
 Figures come from the runs named in the table, at the commits their records
 give (r03 at c8caf1d, r04 at 99ae263, r05 at 160194c, r06 from the placement of
@@ -219,7 +240,10 @@ r20e with the ECO scripts of 82dd703, f4a2614 and 35f944a; r21 with the
 stages to the detailed route of 98b7ba1 and the later steps of 82dd703; r22g at e2b4cff on r21's clock-tree database; r22e with the ECO of
 2cc69e5 on r21's detailed route; r23 at 2cc69e5 from an empty build folder;
 r23g and r24 at 0c3615b (r24 from b75e6ee, with the same stage inputs) on
-r23's clock-tree database; r25g at e7e4ba9 on the same).
+r23's clock-tree database; r25g at e7e4ba9 on the same; r28 with the stages
+to the clock tree of 3b1062e and the later steps of da43d3e, sign-off with the
+feed points of e0634b7, from an empty build folder; r29g at e041590 on r28's
+clock-tree database).
 
 ## Use
 
@@ -242,7 +266,7 @@ floorplan rules on the final database, scan shift and four-state netlist
 simulations, idle power ratio, RC correlation, stage margins; `make own-faults`
 runs each on its bad input). `make views` writes the hand-off views, and
 `make check-views` compares the abstract's pins with the GDS labels and the
-Liberty models' port timing with the block's own (last on r21's database). On r08's
+Liberty models' port timing with the block's own (last on r28's database). On r08's
 database the commands of both targets ran as separate steps, because its stages
 ran with the first-pass switches (runs/r08-third-pass.rst). Those switches are
 now make variables in the stages' hashes, and `make signoff` refuses a build
@@ -254,4 +278,7 @@ whose build folder held the stages up to global route, and then ran
 `make views` and `make check-views`. r21 ran the flow from an empty build
 folder, in three make steps with different thread counts (`make drt`,
 `make eco`, `make signoff`), and then ran `make views` and
-`make check-views`.
+`make check-views`. r28 ran `make signoff` from an empty build folder at one
+thread count (10). It was stopped twice after its global route and started
+again at a later commit, and went on from the global route each time. `make
+views` and `make check-views` ran on its final database.

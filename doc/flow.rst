@@ -362,15 +362,22 @@ The SRAMs are found by master name and told apart by instance name (``cap``,
 * The capture row (``u_cap0`` to ``u_cap3``, west to east, unmirrored) starts one
   channel from the west edge, with 60.26 um channels (131 sites) between the
   SRAMs and at both ends. Port 1's read data on the north side face the logic,
-  and port 0's write bus runs in the margin below. The row sits 5.2 um above
-  the core edge, the least lift that puts its top edges at 484.3 um in die
-  coordinates, 1.3 um above an edge of the global router's 6.9 um tiles, which
-  count from the die origin. The read port's pins on the top edge are 1.06 um
+  and port 0's write bus runs in the strip below. The row sits 32.8 um above
+  the core edge: four global-routing tiles (27.6 um), then 5.2 um, the least
+  further lift that puts its top edges at 511.9 um in die coordinates, 1.3 um
+  above an edge of the global router's 6.9 um tiles, which count from the die
+  origin. The read port's pins on the top edge are 1.06 um
   tall on met4 and must lie inside one tile. With the tops 0.8 um into a tile
   (r14) the pins straddled the tile edge, and the global route found no
   vertical capacity for them in 104 tiles along the capture row. The preamble
-  SRAM's top is lifted the same way. Rows are cut 5.2 um around every SRAM, so the
-  strip under the row holds no cell.
+  SRAM's top is lifted the same way. Rows are cut 5.2 um around every SRAM.
+  Ten rows lie under the capture row, under a soft blockage, for buffers and
+  antenna diodes. Until r28 the row sat 5.2 um above the
+  core edge with no row under it. On r28, ``u_cap0``'s address nets then ran
+  725 to 791 um of met1 in the global-route tiles across the core's south
+  edge, round the SRAM, with no site for a buffer halfway. Those were the
+  four capture misses at sign-off, 0.79 to 0.83 ns at ss. Global route takes
+  met1 off this strip, as it does north of the record row (``flow/channels.tcl``).
 * The record row (``u_rec0`` to ``u_rec3``, mirrored about the x axis) stands
   27.6 um (four global-routing tiles) inside the north and east edges, with a
   channel west of each SRAM. Port 1's read data face south into the logic.

@@ -56,7 +56,8 @@ Pins
 Pins are grouped by prefix, each group in a band of one edge
 (``flow/floorplan.tcl``). The bands below are in die coordinates with the origin
 at the south-west corner, worked out from the script on the frozen outline
-with the record row of 3b1062e (27.6 um inside the north and east edges).
+with the record row 27.6 um inside the north and east edges (3b1062e) and the
+capture row 32.8 um above the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -71,17 +72,17 @@ with the record row of 3b1062e (27.6 um inside the north and east edges).
      - ``rx_*`` (with ``rx_clk``, ``rx_rst_n``)
      - 60
      - met3
-     - y = 549.10 to 1,111.15, the lower half of the central band
+     - y = 576.70 to 1,124.95, the lower half of the central band
    * - West
      - ``clk``, ``rst_n``
      - 2
      - met3
-     - y = 1,111.15 to 1,191.15, 40 um either side of the central band's middle
+     - y = 1,124.95 to 1,204.95, 40 um either side of the central band's middle
    * - West
      - ``alloc_*``
      - 66
      - met3
-     - y = 1,191.15 to 1,753.20, the upper half
+     - y = 1,204.95 to 1,753.20, the upper half
    * - North
      - ``reg_*`` (with ``reg_clk``, ``reg_rst_n``)
      - 86
@@ -91,7 +92,7 @@ with the record row of 3b1062e (27.6 um inside the north and east edges).
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met3
-     - y = 1,001.15 to 1,301.15, 150 um either side of the central band's middle
+     - y = 1,014.95 to 1,314.95, 150 um either side of the central band's middle
    * - South
      - none
      - 0
@@ -422,7 +423,7 @@ commands).
      - 27.14
      - 13.57
      - x = 74.75, then 88.32
-     - north edge 121 ``VDD`` and 122 ``VSS``; south edge about 20 per net
+     - north and south edges, 121 ``VDD`` and 122 ``VSS`` on each
    * - met5
      - horizontal
      - 1.6
@@ -434,12 +435,11 @@ commands).
 The pitch is that of one ``VSS`` and ``VDD`` pair, the offset counts from the
 core's south-west corner at (61.18, 62.56) um, and the centres are in die
 coordinates, as ``make power-sources`` wrote them from a database of the frozen
-outline. The SRAM rows cut most met4 straps. On the south edge the met4 pins
-lie in the channels beside the capture SRAMs and east of that row, from
-x = 3,046 um. On the north edge they run the whole width: the record SRAMs
-stand 27.6 um inside the core's north edge (from 3b1062e), and the straps reach
-the edge over the rows of the strip above them. The full list is in
-``signoff/uqa.sources.toml``, written from r28's floorplan database.
+outline. On the south and north edges the met4 pins run the whole width: the
+capture SRAMs stand 32.8 um above the core's south edge and the record SRAMs
+27.6 um inside its north edge (from 3b1062e), and the straps reach
+the edges over the rows of the strips beyond them. The full list is in
+``signoff/uqa.sources.toml``, written from trial r30g's floorplan database.
 
 The parent's met5 straps must meet the block's on the west and east edges at
 the same pitch and centre lines, and its met4 straps on the north and south

@@ -552,6 +552,9 @@ The floorplan has three bands, with data flowing from west to east.
   logic and port 0's write bus runs in the south channel from the capture writer
   at the west end. The write side runs on the 24.4 ns clock and can afford the
   detour, and the read side has half a cycle to a register beside each SRAM.
+  The row stands 32.8 um above the south edge (four global-routing tiles and
+  5.2 um), so that rows of sites lie under its write port's pins for buffers
+  and antenna diodes; 5.2 um above it, those pins faced the routing margin.
 * North band: the four record SRAMs in one row towards the east edge, mirrored
   about the x axis, so that port 1's read data face south into the logic and port
   0's write bus runs north of the row. The row stands 27.6 um (four global-routing

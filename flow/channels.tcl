@@ -21,6 +21,10 @@
 # antenna repair while the row was flush with the edge (r24, r25g, r26a: the
 # diodes of the top edge's pins fell in the channel, beyond the legalizer's
 # reach); the strip's rows now take them.
+# The strip under the capture row likewise: on r28 u_cap0's address nets ran
+# 725 to 791 um of met1 in the tiles across the core's south edge, under the
+# SRAM, at 0.79 to 0.83 ns at ss. The capture row then stood 5.2 um above the
+# core's edge; it now stands 32.8 um above it, with rows under it.
 proc channel_rule {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -49,5 +53,26 @@ proc channel_rule {} {
     set y0 [expr {$top - $gcell}]
     set_global_routing_region_adjustment [list $x0 $y0 $die_x $die_y] -layer met1 -adjustment 1.0
     puts [format "channels: no met1 capacity north of the record row, x from %.2f um, y from %.2f um" $x0 $y0]
+    # The strip under the capture row, the same way, up to one tile above
+    # the row's bottom edge
+    set x0 {}
+    set x1 {}
+    set bottom {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match *cap* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set xl [expr {double([$box xMin]) / $dbu}]
+        set xh [expr {double([$box xMax]) / $dbu}]
+        set y [expr {double([$box yMin]) / $dbu}]
+        if {$x0 eq {} || $xl < $x0} { set x0 $xl }
+        if {$x1 eq {} || $xh > $x1} { set x1 $xh }
+        if {$bottom eq {} || $y < $bottom} { set bottom $y }
+    }
+    if {$x0 eq {}} { error "channels: no capture SRAM found" }
+    set x0 [expr {max(0.0, $x0 - 60.0)}]
+    set x1 [expr {$x1 + 60.0}]
+    set y1 [expr {$bottom + $gcell}]
+    set_global_routing_region_adjustment [list $x0 0 $x1 $y1] -layer met1 -adjustment 1.0
+    puts [format "channels: no met1 capacity under the capture row, x from %.2f to %.2f um, y up to %.2f um" $x0 $x1 $y1]
 }
 channel_rule

@@ -58,9 +58,14 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # SRAM rows
 # Capture SRAMs run along the south edge unmirrored, their write port facing
-# the routing margin below the core. They sit 5.2 um above the core edge,
-# the least lift that puts their top edges 1.3 um above a global-routing tile
-# edge, counted from the die origin. The read port's pins on the top edge are
+# the south edge. They sit four global-routing tiles (27.6 um) and then 5.2 um
+# above the core edge, the least further lift that puts their top edges 1.3 um
+# above a global-routing tile edge, counted from the die origin. Ten rows of
+# sites then lie under them for buffers and antenna diodes. 5.2 um above the
+# edge (to r28), the strip under them had no row, and u_cap0's address nets
+# ran 725 to 791 um of met1 in the global-route tiles across the core's south
+# edge, round the SRAM from a driver in the channel east of it, with no site
+# for a buffer halfway: 0.79 to 0.83 ns at ss, sign-off's four capture misses. The read port's pins on the top edge are
 # 1.06 um tall and must lie in one tile: with the top 0.8 um into a tile (r14)
 # they straddled the tile edge, and 104 tiles along the capture tops had no
 # vertical capacity for them. Record SRAMs
@@ -103,7 +108,8 @@ if {[llength $capture] != 4 || [llength $record] != 4 || [llength $preamble] != 
 set capture [lsort -dictionary $capture]
 set record [lsort -dictionary $record]
 
-set capture_y [lift $core_y0 $sram_height]
+set row_inset [expr {4 * $gcell}]
+set capture_y [lift [expr {$core_y0 + $row_inset}] $sram_height]
 set x [expr {$core_x0 + $channel}]
 foreach name $capture {
     place_macro -macro_name $name -location [list $x $capture_y] -orientation R0 -exact
@@ -112,7 +118,7 @@ foreach name $capture {
 set capture_east $x
 set capture_top [expr {$capture_y + $sram_height}]
 
-set record_inset [expr {4 * $gcell}]
+set record_inset $row_inset
 set record_y [expr {$core_y1 - $record_inset - $sram_height}]
 set record_top [expr {$record_y + $sram_height}]
 set x [expr {$core_x1 - $record_inset - 4 * $sram_width - 3 * $channel}]
@@ -145,6 +151,8 @@ for {set i 0} {$i <= 4} {incr i} {
     set x [expr {$x + $channel + $sram_width}]
 }
 keep_out $core_x0 $capture_top $capture_east $pre_y
+# The strip under the capture row holds only buffers and diodes
+keep_out $core_x0 $core_y0 $capture_east $capture_y
 set x [expr {$record_west - $channel}]
 for {set i 0} {$i < 4} {incr i} {
     keep_out $x $record_y [expr {$x + $channel}] $core_y1
@@ -183,7 +191,7 @@ set_io_pin_constraint -pin_names $east_ports -region right:[expr {$band_mid - 15
 place_pins -hor_layers met3 -ver_layers {met2 met4}
 
 # Taps
-# Rows are cut 5.2 um around every SRAM so that the strip under the capture row holds no cell.
+# Rows are cut 5.2 um around every SRAM (2 um at the sides).
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 5.2
 
 # Power grid

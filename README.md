@@ -207,8 +207,13 @@ Closed since r21: the clock-pin slew at tt (r28 passes every clocks item),
 and the record SRAM address slews.
 
 Open: slew at ss, 9 pins over 0.75 ns on r28 (above). The flow at the current
-commit differs from r28's in the SRAM pin buffers of e041590 alone, which
-are not yet through sign-off. RC correlation is a miss: no per-layer
+commit differs from r28's in two changes, neither yet through sign-off. One is
+the SRAM pin buffers of e041590. The other is the capture row of 3403ba9: it
+stands 32.8 um above the south edge with rows under it, and met1 is taken off
+that strip, the cause of r28's four capture misses. Trial r30g
+(runs/r30g-capture-row.rst) took both through global route. Every far SRAM
+pin got its buffer and the antenna repair ended with one net, but setup read
+-0.529 ns (TNS -8.667) on a `u_eq` lane adder, against r28's -0.145 ns. RC correlation is a miss: no per-layer
 table reached 90% on any route, since coupling makes up about half of a
 net's capacitance. The views' comparison with derates fails on every figure,
 since the model carries no derates. Also open: the hold delay cells that scan
@@ -243,7 +248,7 @@ r23g and r24 at 0c3615b (r24 from b75e6ee, with the same stage inputs) on
 r23's clock-tree database; r25g at e7e4ba9 on the same; r28 with the stages
 to the clock tree of 3b1062e and the later steps of da43d3e, sign-off with the
 feed points of e0634b7, from an empty build folder; r29g at e041590 on r28's
-clock-tree database).
+clock-tree database; r30g at 3403ba9's flow with r28's synthesis).
 
 ## Use
 

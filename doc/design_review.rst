@@ -388,7 +388,9 @@ check that shows the fix and what is still open.
        round the SRAM through the routing margin) and five pins of one
        ``u_eq`` net at 1.059 ns (a detour from the second ECO pass's
        reroute). e041590 puts a buffer beside each far SRAM input pin
-       (trial r29g, runs/r29g-pin-buffers.rst), not yet through sign-off.
+       (trial r29g, runs/r29g-pin-buffers.rst), and 3403ba9 lifts the
+       capture row 32.8 um above the south edge with rows under it (trial
+       r30g, runs/r30g-capture-row.rst). Neither has been through sign-off.
        Listed in ``signoff/pending``
    * - I14
      - moderate

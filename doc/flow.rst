@@ -781,6 +781,19 @@ tt. On trial r28b (fb31077) ``clkbuf_1`` and ``clkbuf_2`` buffers from it drove
 2.1 ns at ss, with hold at -0.178 ns on their address inputs. From da43d3e each
 buffer that the stage's call adds is made a ``clkbuf_16`` (10 of 16 on r28).
 
+After the stage's electrical repair, each SRAM input pin more than 150 um
+from its net's driver gets a ``buf_8`` of its own, placed just off the SRAM's
+edge, which drives that pin alone (e041590). The SRAM pins carry the small
+gate area of the LEF copies, so each antenna round added about 11 diodes to
+a long net that ends on one: 1,590 diodes on 99 SRAM nets after r28's global
+route, up to 88 on one net after its first ECO pass. With the long wire,
+those diodes took SRAM pins over the slew limit. On r28's clock-tree database
+(trial r29g) the rule placed 272 buffers, all within 28.5 um of their pins,
+and the diodes on SRAM nets fell to 97. The capture row's south-edge pins
+had no site beside them until 3403ba9 gave that row rows under it (trial
+r30g: 396 buffers, none left). Clock pins are left out, since the tree
+builder balances them.
+
 The wire from each clock port to its root
 buffer spans half the die and is buffered every 400 um first. Global routing
 runs ten congestion rounds and carries on with whatever overflow is left, so

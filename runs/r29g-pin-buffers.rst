@@ -70,4 +70,6 @@ The trial has not been through a detailed route with extraction, the ECO
 passes or sign-off. The clock pins of the SRAMs are left out of the rule,
 because the tree builder balances them, and they still carry diodes (29 on
 ``u_rec2`` ``clk0``). The capture SRAMs' south-edge pins get no buffer. In
-r21 and r28 their nets were not among the slew misses.
+r21 and r28 their nets were not among the slew misses. Trial r30g
+(3403ba9) gives the capture row rows under it, and all 396 far pins get one
+there.

@@ -390,7 +390,8 @@ check that shows the fix and what is still open.
        reroute). e041590 puts a buffer beside each far SRAM input pin
        (trial r29g, runs/r29g-pin-buffers.rst), and 3403ba9 lifts the
        capture row 32.8 um above the south edge with rows under it (trial
-       r30g, runs/r30g-capture-row.rst). Neither has been through sign-off.
+       r30g to the detailed route, runs/r30g-capture-row.rst: no SRAM pin
+       over 0.70 ns, setup -0.199 ns). Neither has been through sign-off.
        Listed in ``signoff/pending``
    * - I14
      - moderate

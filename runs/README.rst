@@ -251,12 +251,12 @@ table.
      - 203 after repair
      - not run
      - not measured
-   * - r30g the capture row 32.8 um above the south edge, met1 off the strip under it, with the SRAM pin buffers; trial of the global route from r28's synthesis
+   * - r30g the capture row 32.8 um above the south edge, met1 off the strip under it, with the SRAM pin buffers; trial from r28's synthesis to the detailed route
      - 3403ba9
-     - global route
-     - placement +0.364, clock tree -0.911, global route -0.529
-     - -8.667 at global route
+     - detailed route
+     - placement +0.364, clock tree -0.911, global route -0.529, detailed route -0.199
+     - -8.667 at global route, -0.590 after the detailed route
      - +0.022 at global route
      - 226 after repair
-     - not run
+     - 0 router violations
      - not measured

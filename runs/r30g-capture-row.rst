@@ -1,10 +1,10 @@
-r30g: the capture row lifted 27.6 um, trial to the global route
-================================================================
+r30g: the capture row lifted 27.6 um, trial to the detailed route
+=================================================================
 
 Trial of the flow with the capture row 32.8 um above the core's south edge,
 in place of 5.2 um, and met1 taken off the strip under it at global route.
 It adds to the SRAM pin buffers of e041590. ``make grt FLOW_THREADS=10`` ran
-in a build folder that held only r28's synthesis. The floorplan, placement,
+in a build folder that held only r28's synthesis. The detailed route followed. The floorplan, placement,
 clock trees and global route ran new, at the thread count of r28.
 
 Cause
@@ -77,6 +77,14 @@ Figures
      - 4; no
      - 2; no
      - 1; no
+   * - detailed route, setup with extraction (TNS), violations, antenna nets
+     - +0.167 ns (0), 0, 252
+     - not run to the end
+     - -0.199 ns (-0.590), 0, 178
+   * - detailed route, SRAM input pins over 0.70 ns at ss
+     - u_pre din0 pins up to 1.46 ns, u_cap0 addr0[6] 0.757 ns
+     - 
+     - none
 
 Reading
 -------
@@ -92,8 +100,25 @@ slack is already lower (+0.364 against +0.497 ns). Whether the loss comes from
 the shorter band or from the placement's spread between floorplans was not
 measured. The overflow rose to 226.
 
+Detailed route
+--------------
+
+``make drt FLOW_THREADS=10`` then ran in the same build folder (about 40
+minutes, alongside a CI run). It ended with 0 violations and 178 antenna nets.
+Setup with extraction is -0.199 ns (TNS -0.590) on four endpoints in
+``u_eq`` lanes 1 and 3 (``tap_sum_q[16]`` to ``[18]``, ``data_sum_q[11]``).
+r28's detailed route read +0.167 ns. No SRAM input pin is over 0.70 ns at ss.
+Of the pins over 0.75 ns, 58 are not diodes. Eight of them are inputs of SRAM
+pin buffers, up to 1.44 ns. These buffers stand at ``u_pre``'s south-edge
+``din0`` pins, and their nets come from ``buf_8`` drivers above the SRAM,
+about 430 um round it. On r28 the ECO's halfway buffers fixed such
+``u_pre`` nets. The detailed route took 31 minutes in r28, and the first ECO
+pass about 90.
+
 Not done
 --------
 
-The trial has not been through a detailed route, the ECO passes or
-sign-off, so its slew and setup figures are estimates of the global route.
+The trial has not been through the ECO passes or sign-off. Its setup at
+the detailed route is 0.37 ns below r28's, on the ``u_eq`` lane adders. The
+ECO's setup repair (no new buffers) has not been tried on it. The build
+folder holds its stages through the detailed route at this commit's flow.

@@ -211,9 +211,11 @@ commit differs from r28's in two changes, neither yet through sign-off. One is
 the SRAM pin buffers of e041590. The other is the capture row of 3403ba9: it
 stands 32.8 um above the south edge with rows under it, and met1 is taken off
 that strip, the cause of r28's four capture misses. Trial r30g
-(runs/r30g-capture-row.rst) took both through global route. Every far SRAM
-pin got its buffer and the antenna repair ended with one net, but setup read
--0.529 ns (TNS -8.667) on a `u_eq` lane adder, against r28's -0.145 ns. RC correlation is a miss: no per-layer
+(runs/r30g-capture-row.rst) took both through the detailed route. Every far
+SRAM pin got its buffer, the antenna repair ended with one net, and no SRAM
+pin is over 0.70 ns after the detailed route. But setup read -0.529 ns (TNS
+-8.667) at global route and -0.199 ns after the detailed route, on `u_eq`
+lane adders, against r28's -0.145 and +0.167 ns. RC correlation is a miss: no per-layer
 table reached 90% on any route, since coupling makes up about half of a
 net's capacitance. The views' comparison with derates fails on every figure,
 since the model carries no derates. Also open: the hold delay cells that scan

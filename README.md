@@ -191,7 +191,8 @@ second and third of these changes, and each time went on from there. Every
 slack item passes (setup +0.168 ns, hold +0.0509 ns), and so does every
 clocks item. No record SRAM pin is over the slew limit any more. Nine slew
 misses at ss remain. Four are `u_cap0` address pins at 0.79 to 0.83 ns, on
-nets that run about 690 um round the SRAM through the routing margin. Five
+nets that run round the SRAM with 725 to 791 um of met1 guides along the
+core's south edge, where no buffer can sit. Five
 are pins of one `u_eq` net at 1.059 ns, which the second ECO pass's
 incremental reroute sent on a detour. r28's sign-off reads SIGNOFF FAIL
 because its clocks check found a pending row with nothing left under it;

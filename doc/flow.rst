@@ -836,6 +836,19 @@ loses its wires, and so does every net that a pin swap or a removed buffer
 has moved to other pins, since its old wires would reach a pin of another
 net. The incremental global route then writes ``5_3_eco_placed.odb``.
 
+The incremental global route can send a rerouted net far round its pins. On
+r28 the second pass gave ``u_eq/lanes[3].tap_choice[69]``, whose five pins lie
+in a box of 158 um half perimeter, 105 guide boxes that sum to 1,414 um (16
+boxes and 262 um after the detailed route), and its pins reached 1.059 ns at
+ss. The same pass run again with the global-route stage's layer adjustments
+set gave the same guides, so those are not the cause. ``flow/eco_detours.tcl``
+therefore gives each rerouted signal net whose guides on met1 to met4 sum to
+more than five times (its pin box's half perimeter plus one tile) new guides
+on those layers: a strip one tile wide over each tile row (met1, met3) or
+column (met2, met4) of the pin box grown by one tile, inside which the
+detailed router finds its own path. Clock nets and nets to an SRAM pin keep
+their guides. The nets are listed in ``reports/eco_detours.txt``.
+
 The detailed route runs in OpenROAD sessions of its own
 (``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped
 about 20% into its first iteration on a reset pin without access point

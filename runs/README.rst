@@ -260,3 +260,12 @@ table.
      - 226 after repair
      - 0 router violations
      - not measured
+   * - r28d new guides for rerouted nets that the ECO's global route detours, trial on r28's second ECO pass (runs/r28d-detour-guard.rst)
+     - fae316f
+     - ECO route, its extraction at ss
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 0 router violations; antenna rounds 7, 1, 0
+     - not measured

@@ -844,10 +844,15 @@ ss. The same pass run again with the global-route stage's layer adjustments
 set gave the same guides, so those are not the cause. ``flow/eco_detours.tcl``
 therefore gives each rerouted signal net whose guides on met1 to met4 sum to
 more than five times (its pin box's half perimeter plus one tile) new guides
-on those layers: a strip one tile wide over each tile row (met1, met3) or
-column (met2, met4) of the pin box grown by one tile, inside which the
-detailed router finds its own path. Clock nets and nets to an SRAM pin keep
-their guides. The nets are listed in ``reports/eco_detours.txt``.
+in the form that the global router writes and reads back: a met3 trunk along
+the pins' median tile row, a met2 spine in each tile column that holds a pin,
+and the vias between them and at the pins. Clock nets and nets to an SRAM pin
+keep their guides. The nets are listed in ``reports/eco_detours.txt``. A
+first version (fae316f) gave such a net a strip on every layer over each tile
+row and column of its pin box, without vias. The detailed router routed it
+(trial r28d), but the next ECO pass's global router read those guides back as
+unconnected pieces, and repair_timing stopped on one such net (RSZ-0074,
+r31's second pass).
 
 The detailed route runs in OpenROAD sessions of its own
 (``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped

@@ -842,17 +842,16 @@ in a box of 158 um half perimeter, 105 guide boxes that sum to 1,414 um (16
 boxes and 262 um after the detailed route), and its pins reached 1.059 ns at
 ss. The same pass run again with the global-route stage's layer adjustments
 set gave the same guides, so those are not the cause. ``flow/eco_detours.tcl``
-therefore gives each rerouted signal net whose guides on met1 to met4 sum to
-more than five times (its pin box's half perimeter plus one tile) new guides
-in the form that the global router writes and reads back: a met3 trunk along
-the pins' median tile row, a met2 spine in each tile column that holds a pin,
-and the vias between them and at the pins. Clock nets and nets to an SRAM pin
-keep their guides. The nets are listed in ``reports/eco_detours.txt``. A
-first version (fae316f) gave such a net a strip on every layer over each tile
-row and column of its pin box, without vias. The detailed router routed it
-(trial r28d), but the next ECO pass's global router read those guides back as
-unconnected pieces, and repair_timing stopped on one such net (RSZ-0074,
-r31's second pass).
+gives each rerouted signal net whose guides on met1 to met4 sum to more than
+five times (its pin box's half perimeter plus one tile) new guides over its
+pins. In trial r28d (runs/r28d-detour-guard.rst) the detailed router routed
+them clean and the five pins fell under 0.70 ns. The step is not in the flow:
+with it (fae316f, and aaabcf1 with the guides in the global router's own
+tree form), r31's second ECO pass stopped in ``repair_timing`` with RSZ-0074
+("Failed to build tree from global routes") on ``u_eq/_02474_``, a net that
+the first pass had given new guides, and setting the net and its cells
+dont_touch did not keep the repair from stopping there again. The detour
+stays open.
 
 The detailed route runs in OpenROAD sessions of its own
 (``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped

@@ -139,7 +139,6 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -allow_congestion
-source flow/eco_detours.tcl
 
 # The detailed route runs in sessions of its own (flow/eco_route.sh): after a
 # stop on DRT-1231, a second detailed_route in the same session routes over

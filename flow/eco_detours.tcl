@@ -1,7 +1,15 @@
 # uqa ECO: new guides for rerouted nets that the incremental global route
 # sends far round their pins
 #
-# Sourced by flow/eco.tcl after global_route -end_incremental, with ::changed
+# NOT SOURCED BY THE FLOW. flow/eco.tcl does not run this step: with it, r31's
+# second ECO pass stopped in repair_timing (RSZ-0074, "Failed to build tree
+# from global routes", on u_eq/_02474_, a net that the first pass had given
+# new guides), with both forms of guides below, and setting the net and its
+# cells dont_touch did not keep the repair from stopping there again. The
+# step stays here, with trial r28d (runs/r28d-detour-guard.rst), for the next
+# attempt at the detour.
+#
+# Written to be sourced by flow/eco.tcl after global_route -end_incremental, with ::changed
 # (the rerouted nets, name -> dbNet) and ::out set.
 #
 # The incremental global route can detour a rerouted net through the tiles

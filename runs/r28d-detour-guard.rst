@@ -61,3 +61,27 @@ The five pins of ``tap_choice[69]``, 1.059 ns in r28's sign-off, are no longer
 among them. The four ``u_cap0`` pins are r28's capture misses, which the
 capture row change of 3403ba9 addresses; the trial keeps r28's floorplan.
 Setup and hold of the trial were not timed, and it went to no sign-off run.
+
+After the trial
+---------------
+
+The step went into the flow at fae316f. In r31 (runs/r31-signoff.rst) the
+first ECO pass gave 36 nets new guides and routed clean, but the second pass
+stopped in ``repair_timing`` at its first iteration::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_eq/_18066_/Y' and net 'u_eq/_02474_' at grid (2301150, 1135050):
+    found route to 1 pins, expected 3
+
+``u_eq/_02474_`` was one of the 36 (4 pins, 745 um of guides on a box of
+47 um half perimeter). Guides in the global router's own form (aaabcf1: a met3
+trunk, met2 spines and the vias, which the router read back as one connected
+route, checked with ``write_global_route_segments``) on the same database gave
+the same stop. So did setting the net dont_touch, with its driver and then
+with every cell on it. The wires of that database are the ones that the
+detailed router drew under the first form's strips, so the stop may come from
+those wires rather than the guides; that was not settled. The step is out of
+the flow again from 49e1817 (``flow/eco.tcl`` as at 9cf1b9b), and
+``flow/eco_detours.tcl`` is kept, marked as not sourced. Trial r32t runs both
+ECO passes with aaabcf1's form from r31's detailed route, to see whether the
+second pass stops with wires drawn under the tree guides.

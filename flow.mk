@@ -50,9 +50,9 @@ ECO_REROUTE ?= changed
 # The second pass (ECO2) repeats the ECO on the first one's routed database.
 ECO_ELECTRICAL ?= size buffer
 ECO2_ELECTRICAL ?= size buffer
-ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
+ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
 	$(DRT_HASH) $(ECO_REROUTE) $(ECO_ELECTRICAL))
-ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
+ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
 	$(ECO_HASH) $(ECO_REROUTE) $(ECO2_ELECTRICAL))
 ECO2_DIR := $(FLOW_DIR)/eco2
 FINISH_HASH := $(call hash,flow/finish.tcl flow/gds.sh,$(ECO2_HASH))

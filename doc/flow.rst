@@ -842,16 +842,23 @@ in a box of 158 um half perimeter, 105 guide boxes that sum to 1,414 um (16
 boxes and 262 um after the detailed route), and its pins reached 1.059 ns at
 ss. The same pass run again with the global-route stage's layer adjustments
 set gave the same guides, so those are not the cause. ``flow/eco_detours.tcl``
-gives each rerouted signal net whose guides on met1 to met4 sum to more than
-five times (its pin box's half perimeter plus one tile) new guides over its
-pins. In trial r28d (runs/r28d-detour-guard.rst) the detailed router routed
-them clean and the five pins fell under 0.70 ns. The step is not in the flow:
-with it (fae316f, and aaabcf1 with the guides in the global router's own
-tree form), r31's second ECO pass stopped in ``repair_timing`` with RSZ-0074
-("Failed to build tree from global routes") on ``u_eq/_02474_``, a net that
-the first pass had given new guides, and setting the net and its cells
-dont_touch did not keep the repair from stopping there again. The detour
-stays open.
+therefore gives each rerouted signal net whose guides on met1 to met4 sum to
+more than five times (its pin box's half perimeter plus one tile) new guides
+in the form that the global router writes and reads back: a met3 trunk along
+the pins' median tile row, a met2 spine in each tile column that holds a pin,
+and the vias between them and at the pins. Clock nets and nets to an SRAM pin
+keep their guides. The nets are listed in ``reports/eco_detours.txt``. In
+trial r28d (runs/r28d-detour-guard.rst) a first form of the step took the
+five pins of r28 under 0.70 ns. On r31's database the first ECO pass without
+the step ended at setup -1.344 ns with a pin at 2.64 ns at ss; with the first
+form it ended at -0.092 ns and 0.77 ns (runs/r31-signoff.rst).
+
+The setup repair can stop on a net whose route the global router cannot hand
+back as a tree (RSZ-0074). r31's second pass stopped so on ``u_eq/_02474_``,
+with the detour step and without it, and also with the net and its cells set
+dont_touch. With buffer removal off, the same repair ran through, so after
+such a stop the setup repair runs again with ``-skip_buffer_removal``
+(``reports/eco_setup_retry.txt``).
 
 The detailed route runs in OpenROAD sessions of its own
 (``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped

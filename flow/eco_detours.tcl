@@ -1,15 +1,7 @@
 # uqa ECO: new guides for rerouted nets that the incremental global route
 # sends far round their pins
 #
-# NOT SOURCED BY THE FLOW. flow/eco.tcl does not run this step: with it, r31's
-# second ECO pass stopped in repair_timing (RSZ-0074, "Failed to build tree
-# from global routes", on u_eq/_02474_, a net that the first pass had given
-# new guides), with both forms of guides below, and setting the net and its
-# cells dont_touch did not keep the repair from stopping there again. The
-# step stays here, with trial r28d (runs/r28d-detour-guard.rst), for the next
-# attempt at the detour.
-#
-# Written to be sourced by flow/eco.tcl after global_route -end_incremental, with ::changed
+# Sourced by flow/eco.tcl after global_route -end_incremental, with ::changed
 # (the rerouted nets, name -> dbNet) and ::out set.
 #
 # The incremental global route can detour a rerouted net through the tiles
@@ -30,10 +22,12 @@
 # meets the trunk. The pin tiles are those of the net's li1 guides (the
 # router's pin positions), which stay, and of each pin's centre.
 #
-# A first version gave each tile row and column of the pin box a strip on
-# every layer, without vias. The detailed router routed that (trial r28d),
-# but the next ECO pass's global router read it back as unconnected pieces,
-# and repair_timing stopped on one such net (RSZ-0074, r31's second pass).
+# A first version (fae316f) gave each tile row and column of the pin box a
+# strip on every layer, without vias. The detailed router routed that (trial
+# r28d, and r31's first ECO pass), but the global router reads such guides
+# back as unconnected pieces, which the next pass's repairs would estimate
+# from. (r31's second pass stopped on RSZ-0074 at one such net, but it stopped
+# there without this step too; see flow/eco.tcl.)
 # Clock nets keep their guides, since they route on met3 and met4 alone, and
 # so do nets to an SRAM pin, which is reached from outside the SRAM's edge.
 

@@ -1,0 +1,121 @@
+r31: the current flow from an empty build folder, and the ECO passes
+=====================================================================
+
+``make signoff FLOW_THREADS=10 THREADS=12`` in a fresh clone at 9cf1b9b, with
+a build folder that began empty. The run went through the detailed route in
+that one invocation. It was then stopped at the start of the ECO stage and
+started again at later commits, each time from the detailed route (the
+stages up to it kept their stamps, since their inputs did not change). No
+attempt has reached sign-off yet.
+
+Stages to the detailed route (9cf1b9b)
+--------------------------------------
+
+These figures equal trial r30g's in every digit (runs/r30g-capture-row.rst),
+which ran the same flow on r28's synthesis at the same thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+   * - placement
+     - +0.364
+     - 0
+     - +0.371
+   * - clock tree
+     - -0.911
+     - -3.483
+     - +0.054
+   * - global route
+     - -0.529
+     - -8.667
+     - +0.022
+   * - detailed route (extracted, ss)
+     - -0.199
+     - -0.590
+     - not timed
+
+The detailed route ends with 0 violations. Its failing endpoints are
+``u_eq/lanes[3].u_lane/tap_sum_q[16]``, ``[17]``, ``[18]`` (-0.199, -0.189,
+-0.129 ns) and ``u_eq/lanes[1].u_lane/data_sum_q[11]`` (-0.072 ns).
+
+ECO attempts
+------------
+
+Every attempt starts from the same detailed route, and the first pass's
+repairs are the same in each (38 nets with pins over 0.70 ns: 18 drivers
+sized up and 20 buffers added; 296 new or resized cells; setup -0.199 ns
+before and +0.095 ns after the repairs, hold -0.120 and +0.050 ns, on the
+detailed route's wires; 1,144 nets rerouted). They differ in what follows the
+incremental global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Detour guides
+     - First pass, routed and extracted (``reports/eco_final.txt``)
+     - Second pass
+   * - at fae316f
+     - strips over the pin box on every layer, 36 nets
+     - setup -0.092 ns (TNS -0.196), hold +0.043 ns; worst slew 0.77 ns
+       (``u_eq/_12861_/A2``); 0 router violations, antenna rounds 180, 41,
+       7, 1, 1, 0
+     - stopped in ``repair_timing``, RSZ-0074 at ``u_eq/_02474_``
+   * - at aaabcf1
+     - tree form, 36 nets
+     - stopped in the first pass, to test the second pass on the first
+       attempt's database
+     - not run
+   * - at 49e1817
+     - none (the ECO scripts of 9cf1b9b)
+     - setup -1.344 ns (TNS -6.420), hold +0.035 ns; worst slew 2.64 ns
+       (``u_eq/_10976_/A2``), ``u_eq/_10975_/Y`` at 0.22 pF against 0.12;
+       0 router violations, antenna rounds 182, 37, 7, 1, 0
+     - stopped in ``repair_timing``, RSZ-0074 at ``u_eq/_02474_``
+   * - at 8407424
+     - tree form, and the setup repair run again without buffer removal
+       after RSZ-0074
+     - running when this record was written
+     - not yet run
+
+So the detour guides do not cause the stop: the second pass stops at the
+same net without them. Without them the first pass's reroute detours 36
+nets, and the ECO ends 1.25 ns worse than with them.
+
+The stop::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_eq/_18066_/Y' and net 'u_eq/_02474_' at grid (2301150, 1135050):
+    found route to 1 pins, expected 3
+
+Probes on the second pass (scratch folders, not the flow):
+
+* the first attempt's first-pass database with the 36 nets' guides replaced
+  by the tree form: the same stop. The router read the net back as one
+  connected route (``write_global_route_segments``), with each pin's tile on
+  it;
+* the same with the net set dont_touch, then with its driver, then with all
+  four cells on it: the same stop each time;
+* the same with ``-skip_buffer_removal`` on the setup repair: it ran through,
+  setup -0.004 ns after the repairs (this probe read the third attempt's
+  SPEFs, so its parasitics do not match its wires exactly);
+* the third attempt's first-pass database and SPEFs with
+  ``-skip_buffer_removal``: it ran through, setup -0.006 ns after the
+  repairs, hold +0.050 ns.
+
+Why the tree of this one net cannot be built was not found.
+
+Trial r32t
+----------
+
+``make eco2 FLOW_THREADS=4`` in a worktree at aaabcf1 on a copy of r30g's
+build folder (its stamps through the detailed route are r31's), started to
+see whether the detailed router routes the tree-form guides and whether the
+second pass then stops. Its first pass gave the same 36 nets the tree form and
+routed with 0 violations; its second pass reads 8407424's ``flow/eco.tcl``,
+copied into the worktree while the first pass ran. It was still running when
+this record was written.

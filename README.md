@@ -207,8 +207,22 @@ not yet been through a detailed route or sign-off.
 Closed since r21: the clock-pin slew at tt (r28 passes every clocks item),
 and the record SRAM address slews.
 
+r31 (runs/r31-signoff.rst) ran `make signoff` from an empty build folder at
+9cf1b9b, the current floorplan with the SRAM pin buffers and the lifted
+capture row. Through the detailed route it equals trial r30g in every figure
+(setup -0.199 ns there). Its ECO stage was started again at later commits and
+has not reached sign-off. Two findings came from it. Without new guides for
+the nets that the ECO's incremental global route detours, the first ECO pass
+ended at -1.344 ns with a pin at 2.64 ns at ss; with them (fae316f, trial
+r28d) it ended at -0.092 ns and 0.77 ns. And the second pass stopped in
+`repair_timing` with RSZ-0074 at one `u_eq` net, with or without those guides.
+The flow now gives such nets guides in the global router's tree form, and
+runs the setup repair again without buffer removal after that stop (8407424),
+which ran through in two probes on r31's first-pass databases. Neither change
+has been through a whole ECO stage yet.
+
 Open: slew at ss, 9 pins over 0.75 ns on r28 (above). The flow at the current
-commit differs from r28's in two changes, neither yet through sign-off. One is
+commit differs from r28's in four changes, none yet through sign-off. One is
 the SRAM pin buffers of e041590. The other is the capture row of 3403ba9: it
 stands 32.8 um above the south edge with rows under it, and met1 is taken off
 that strip, the cause of r28's four capture misses. Trial r30g
@@ -216,7 +230,8 @@ that strip, the cause of r28's four capture misses. Trial r30g
 SRAM pin got its buffer, the antenna repair ended with one net, and no SRAM
 pin is over 0.70 ns after the detailed route. But setup read -0.529 ns (TNS
 -8.667) at global route and -0.199 ns after the detailed route, on `u_eq`
-lane adders, against r28's -0.145 and +0.167 ns. RC correlation is a miss: no per-layer
+lane adders, against r28's -0.145 and +0.167 ns. The other two are the
+ECO's detour guides and its setup repair after RSZ-0074 (8407424, above). RC correlation is a miss: no per-layer
 table reached 90% on any route, since coupling makes up about half of a
 net's capacitance. The views' comparison with derates fails on every figure,
 since the model carries no derates. Also open: the hold delay cells that scan
@@ -251,7 +266,10 @@ r23g and r24 at 0c3615b (r24 from b75e6ee, with the same stage inputs) on
 r23's clock-tree database; r25g at e7e4ba9 on the same; r28 with the stages
 to the clock tree of 3b1062e and the later steps of da43d3e, sign-off with the
 feed points of e0634b7, from an empty build folder; r29g at e041590 on r28's
-clock-tree database; r30g at 3403ba9's flow with r28's synthesis).
+clock-tree database; r30g at 3403ba9's flow with r28's synthesis; r28d with
+the ECO scripts of fae316f on r28's first-pass database; r31 at 9cf1b9b from
+an empty build folder through the detailed route, its first ECO passes at
+fae316f and 49e1817).
 
 ## Use
 

@@ -392,6 +392,12 @@ check that shows the fix and what is still open.
        capture row 32.8 um above the south edge with rows under it (trial
        r30g to the detailed route, runs/r30g-capture-row.rst: no SRAM pin
        over 0.70 ns, setup -0.199 ns). Neither has been through sign-off.
+       The ECO gives rerouted nets that its incremental global route
+       detours new guides over their pins (8407424; trial r28d,
+       runs/r28d-detour-guard.rst, took the five ``u_eq`` pins under
+       0.70 ns). On r31's detailed route the first ECO pass ended at
+       2.64 ns on one pin without them and 0.77 ns with them
+       (runs/r31-signoff.rst); r31 has not reached sign-off.
        Listed in ``signoff/pending``
    * - I14
      - moderate

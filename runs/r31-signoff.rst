@@ -107,7 +107,21 @@ Probes on the second pass (scratch folders, not the flow):
   ``-skip_buffer_removal``: it ran through, setup -0.006 ns after the
   repairs, hold +0.050 ns.
 
-Why the tree of this one net cannot be built was not found.
+* the first of these probes with ``grt::have_routes`` called after
+  ``global_route -start_incremental``, which loads the routes from the
+  database's guides: the repair stopped at the same iteration on GRT-0013
+  ("Net u_eq/lanes[3].u_lane/net5152 is not present in FastRouteCore
+  structures when trying to merge with net ...net5151"), a buffer removal's
+  merge of two nets.
+
+A likely reading, not proved: without that call the router holds no routes in
+the ECO session, so the resizer's tree for a net (built from those routes for
+buffer removal) holds only the loads in the driver's own tile. Where such a
+load exists and others lie elsewhere, it stops with RSZ-0074; ``u_eq/_02474_``
+has ``_18067_/A`` in its driver's tile and two loads outside it. Buffer
+removal removed no buffer in any first pass of r31 (the repair table's
+"Removed Buffers" column reads 0), nor in r28's passes, so turning it off
+after the stop loses nothing that the ECO has used.
 
 Trial r32t
 ----------

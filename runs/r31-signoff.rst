@@ -120,7 +120,7 @@ buffer removal) holds only the loads in the driver's own tile. Where such a
 load exists and others lie elsewhere, it stops with RSZ-0074; ``u_eq/_02474_``
 has ``_18067_/A`` in its driver's tile and two loads outside it. Buffer
 removal removed no buffer in any first pass of r31 (the repair table's
-"Removed Buffers" column reads 0), nor in r28's passes, so turning it off
+"Removed Buffers" column reads 0; r28's passes found no setup violation to repair), so turning it off
 after the stop loses nothing that the ECO has used.
 
 Trial r32t

@@ -130,6 +130,9 @@ Trial r32t
 build folder (its stamps through the detailed route are r31's), started to
 see whether the detailed router routes the tree-form guides and whether the
 second pass then stops. Its first pass gave the same 36 nets the tree form and
-routed with 0 violations; its second pass reads 8407424's ``flow/eco.tcl``,
-copied into the worktree while the first pass ran. It was still running when
-this record was written.
+routed with 0 violations; its second pass was to read 8407424's
+``flow/eco.tcl``, copied into the worktree while the first pass ran. It was
+stopped in its first pass's fourth antenna round (186, 34, 2 and 1 antenna
+nets after rounds 0 to 3, 0 router violations each time), once r31 ran
+8407424 itself at 10 threads. Up to there its logs give the same counts as
+r31's fourth attempt at 10 threads.

@@ -5,8 +5,9 @@ r31: the current flow from an empty build folder, and the ECO passes
 a build folder that began empty. The run went through the detailed route in
 that one invocation. It was then stopped at the start of the ECO stage and
 started again at later commits, each time from the detailed route (the
-stages up to it kept their stamps, since their inputs did not change). No
-attempt has reached sign-off yet.
+stages up to it kept their stamps, since their inputs did not change). The
+fourth attempt, at 8407424, went on through both ECO passes, fill and GDS to
+the whole sign-off run.
 
 Stages to the detailed route (9cf1b9b)
 --------------------------------------
@@ -77,10 +78,19 @@ incremental global route.
        0 router violations, antenna rounds 182, 37, 7, 1, 0
      - stopped in ``repair_timing``, RSZ-0074 at ``u_eq/_02474_``
    * - at 8407424
-     - tree form, and the setup repair run again without buffer removal
-       after RSZ-0074
-     - running when this record was written
-     - not yet run
+     - tree form, 36 nets in the first pass and 2 in the second; the setup
+       repair run again without buffer removal after RSZ-0074
+     - setup -0.114 ns (TNS -0.261), hold +0.043 ns; worst slew 0.76 ns
+       (``u_eq/_12861_/A2``); 0 router violations, antenna rounds 186, 34,
+       2, 1, 0 (a pin without access point stopped two sessions of round 0
+       and one of round 3, each routed again)
+     - 3 slow nets sized; the setup repair stopped on RSZ-0074 at its first
+       iteration and ran through again without buffer removal (+0.058 ns
+       after it, hold +0.051 ns); 114 nets rerouted, 0 router violations,
+       no antenna net. Routed and extracted: setup -0.059 ns (TNS -0.107)
+       on ``u_eq/lanes[3].u_lane/tap_sum_q[16]`` and ``[17]``, hold
+       +0.049 ns, worst slew 0.70 ns (``sram_pin_buf_169/A``), no slew,
+       capacitance or fanout violation
 
 So the detour guides do not cause the stop: the second pass stops at the
 same net without them. Without them the first pass's reroute detours 36

@@ -269,3 +269,12 @@ table.
      - n/a
      - 0 router violations; antenna rounds 7, 1, 0
      - not measured
+   * - r31 the flow of 9cf1b9b (SRAM pin buffers, capture row lifted) from an empty build folder; ECO from 8407424 (detour guides, setup repair again without buffer removal after RSZ-0074) through sign-off (runs/r31-signoff.rst)
+     - 9cf1b9b to 8407424
+     - whole sign-off run and views
+     - placement +0.364, clock tree -0.911, global route -0.529, detailed route -0.199, after the ECO passes -0.059, sign-off -0.0588
+     - -3.483 at the clock tree, -8.667 at global route, -0.590 after the detailed route, -0.107 at sign-off
+     - +0.054 at the clock tree, +0.022 at global route, +0.049 after the ECO passes, +0.0298 at sign-off
+     - 226 after repair
+     - 0 router violations; sign-off routing, lvs and antenna pass, drc pass
+     - not measured

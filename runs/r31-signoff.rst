@@ -146,3 +146,57 @@ stopped in its first pass's fourth antenna round (186, 34, 2 and 1 antenna
 nets after rounds 0 to 3, 0 router violations each time), once r31 ran
 8407424 itself at 10 threads. Up to there its logs give the same counts as
 r31's fourth attempt at 10 threads.
+
+Sign-off (fourth attempt, 8407424)
+----------------------------------
+
+``signoff run signoff/uqa.toml -j 12`` on the final database, as part of the
+same ``make signoff``. Verdict::
+
+    SIGNOFF FAIL uqa (not signed off): 27 passed; failed: slack, electrical,
+    record; not applicable: frozen, rebuilt, levels, faults
+
+Its figures line: setup slack -0.058765 ns, hold slack +0.029808 ns,
+107,510 synthesized cells, cell area 1,267,000 um2, 7.39 m of wire,
+152.39 mW, 63,912 timed endpoints, 558 excepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - FAIL, 47 of 48 items: setup/func/ss_100C_1v60 -0.0588 ns,
+       ``u_eq/lanes[3].tap_select[3]`` to
+       ``u_eq/lanes[3].u_lane/tap_sum_q[16]``; 2 of 28,589 endpoints miss,
+       by 0.1072 ns in all. Worst hold +0.0298 ns (tt), +0.0493 ns (ff),
+       +0.0789 ns (ss); setup at tt and ff and in mode scan passes
+   * - electrical
+     - FAIL, 19 of 20 items: the only failure is the pending row with
+       nothing under it ("remove the row"). Every slew, capacitance and
+       fanout item passes; no pin over 0.75 ns at ss. The row is removed
+   * - clocks
+     - PASS, 22 of 22
+   * - ir
+     - PASS: 0.45% (8.10 mV) on VDD, 8.19 mV on VSS, at 402 and 406 feed
+       points
+   * - lvs, routing, antenna, grid, macros, rtl, gatesim, corners, power,
+       parasitics, sdc, constrained, exceptions
+     - PASS
+   * - lock, design, bench, size, coverage, structure, equiv, crossings,
+       placement, mutants
+     - PASS
+   * - drc
+     - PASS, 3 of 3 (2,194 s)
+   * - record
+     - FAIL, 16 of 17: excepted_endpoints 558, recorded as 550. ``runs/signoff.csv``
+       holds r28's figures; r31's were not recorded (``--record`` would
+       take another whole run)
+
+``make views`` and ``make check-views`` ran on the final database alongside
+the sign-off run (``FLOW_THREADS=3``): every view was written, and the check
+passes every item but the comparison with derates, as on every earlier run
+(the model carries no derates).
+
+The project's own checks (``make own-checks``) had not finished when this
+record was written; they were stopped with the session.

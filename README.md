@@ -8,7 +8,7 @@ quantized error), and keeps a record per modem: error energy for MER, amplitude
 and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
 `uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
 
-![routed layout, run r28 (met1 to met4)](runs/r28-layout.png)
+![routed layout, run r31 (met1 to met4)](runs/r31-layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and records are in [doc/interface.rst](doc/interface.rst), and the
@@ -32,22 +32,23 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Frozen outline | 1.5:1 at 46% | core 3,305.56 x 2,195.04 um (7,255,836 um2), die 3,427.92 x 2,320.16 um (7,953,323 um2) | floorplan of 301f799 |
 | Early sign-off (constraints, taps) | pass | pass | r04; clean-clone CI run at 160194c |
 | Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | +0.101 ns (TNS 0, hold +0.392 ns) | r08, placement at 211b586 |
-| Setup after the clock tree, mode func | no violation | -0.470 ns (TNS -3.88); after global route -0.145 ns (TNS -0.62); after the detailed route +0.167 ns with extraction (r21: -0.715, -0.113 and +0.254 ns) | r28 (da43d3e, from an empty build folder) |
-| Hold after the clock tree, func and scan | no violation | +0.074 ns (func); +0.026 ns after global route | r28 |
-| Global-route overflow | 0 before detailed routing | 184 after repair; r21 275; r19 301; r15 252; r09 89,178. The detailed route ends with 0 violations all the same | r28; r21; r19; r15; r09 |
-| Placed setup slack | no worse than -0.63 ns | +0.497 ns (TNS 0, hold +0.360), repaired to the margin of 0.70 ns with the refitted table | r28 |
-| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r28 whole sign-off run |
-| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `drc`, `lvs` and `antenna` pass | r28 |
-| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL (not signed off): electrical open (9 slew misses at ss: 4 `u_cap0` address pins, 5 pins of one `u_eq` net), listed in `signoff/pending`; clocks failed only on its stale pending row, every clocks item passes, and the row is removed since; the other 27 checks pass (runs/r28-route.rst) | r28 (da43d3e, feed points of e0634b7) |
-| Setup and hold at sign-off, both modes, every corner | no violation | met: setup +0.168 ns, hold +0.0509 ns (`runs/signoff.csv`); 48 of 48 slack items pass | r28 whole sign-off run |
-| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | every clocks item passes, port skew and clock-pin slew at tt among them (r21: 403 ps on 10 pins behind a `clkbuf_2` on the clock wire) | r28 whole sign-off run |
-| RTL against the netlist (sign-off `rtl`) | pass | passes on r28's final netlist (7 of 7 items) | r28 |
+| Setup after the clock tree, mode func | no violation | -0.911 ns (TNS -3.48); after global route -0.529 ns (TNS -8.67); after the detailed route -0.199 ns (TNS -0.59) with extraction (r28: -0.470, -0.145 and +0.167 ns) | r31 (9cf1b9b, from an empty build folder) |
+| Hold after the clock tree, func and scan | no violation | +0.054 ns (func); +0.022 ns after global route | r31 |
+| Global-route overflow | 0 before detailed routing | 226 after repair; r28 184; r21 275; r19 301; r15 252; r09 89,178. The detailed route ends with 0 violations all the same | r31; r28; r21; r19; r15; r09 |
+| Placed setup slack | no worse than -0.63 ns | +0.364 ns (TNS 0, hold +0.371; r28 +0.497), repaired to the margin of 0.70 ns with the refitted table | r31 |
+| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r31 whole sign-off run |
+| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `lvs` and `antenna` pass, `drc` passes (3 of 3) | r31 |
+| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL (not signed off): slack fails on setup at ss (-0.0588 ns, 2 endpoints), listed in `signoff/pending`; electrical fails only on its pending row with nothing under it (removed since); record fails because `runs/signoff.csv` holds r28's figures (excepted endpoints 558 against 550); the other 27 checks pass, drc, lvs, routing, antenna and clocks among them (runs/r31-signoff.rst) | r31 (9cf1b9b through the detailed route, ECO onward at 8407424) |
+| Setup and hold at sign-off, both modes, every corner | no violation | setup -0.0588 ns at ss in mode func on 2 of 28,589 endpoints (TNS -0.107 ns, `u_eq` lane 3 tap sums), listed in `signoff/pending`; 47 of 48 slack items pass; hold +0.0298 ns (tt). r28: setup +0.168 ns, hold +0.0509 ns | r31 whole sign-off run |
+| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | every clocks item passes (22 of 22) | r31 whole sign-off run |
+| Electrical at sign-off (slew, capacitance, fanout) | every item passes at every corner | every electrical item passes: no pin over the 0.75 ns slew limit at ss (r28: 9). The check failed only on its pending row, which had nothing left under it; the row is removed | r31 whole sign-off run |
+| RTL against the netlist (sign-off `rtl`) | pass | passes on r31's final netlist (7 of 7 items) | r31 |
 | Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r28 (`make own-checks`) |
 | Control outputs known after reset (four-state) | all known | all known | r28, routed netlist |
 | Idle power ratio | at most 15% | 9.59% (tt, nominal extraction, gate-level activity of the idle and workload runs) | r28 final database (`make own-checks`) |
 | RC correlation | within 10% for 90% of nets over 100 um | 74.9% of 20,700 nets (a miss; median -0.49%, Pearson 0.985) with the table fitted to r18's route, on a route its fit never saw; r21 74.3%; r19 with r08's table 47.4% | r28 final database (`make own-checks`) |
 | Stage margins | no endpoint over its stage margin fails | 0: no endpoint fails setup at sign-off (margins 0.70, 0.35, 0.15 and 0.03 ns); sign-off is up to 1.82 ns worse than placement's slack and up to 0.57 ns worse than the detailed route's on some endpoints | r28 (`make own-checks`) |
-| Static IR drop | at most 3% per rail | 0.44% (7.98 mV) on VDD and 0.45% (8.08 mV) on VSS, with feeds at the strap ends on the die edge | r28 whole sign-off run (`ir`) |
+| Static IR drop | at most 3% per rail | 0.45% (8.10 mV) on VDD and 0.45% (8.19 mV) on VSS, with feeds at the strap ends on the die edge | r31 whole sign-off run (`ir`) |
 
 ## Closed and open
 
@@ -207,42 +208,39 @@ not yet been through a detailed route or sign-off.
 Closed since r21: the clock-pin slew at tt (r28 passes every clocks item),
 and the record SRAM address slews.
 
-r31 (runs/r31-signoff.rst) ran `make signoff` from an empty build folder at
-9cf1b9b, the current floorplan with the SRAM pin buffers and the lifted
-capture row. Through the detailed route it equals trial r30g in every figure
-(setup -0.199 ns there). Its ECO stage was started again at later commits and
-has not reached sign-off. Two findings came from it. Without new guides for
-the nets that the ECO's incremental global route detours, the first ECO pass
-ended at -1.344 ns with a pin at 2.64 ns at ss; with them (fae316f, trial
-r28d) it ended at -0.092 ns and 0.77 ns. And the second pass stopped in
-`repair_timing` with RSZ-0074 at one `u_eq` net, with or without those guides.
-The flow now gives such nets guides in the global router's tree form, and
-runs the setup repair again without buffer removal after that stop (8407424),
-which ran through in two probes on r31's first-pass databases. Neither change
-has been through a whole ECO stage yet.
+r31 (runs/r31-signoff.rst) is now the last whole sign-off run. It ran `make
+signoff` from an empty build folder at 9cf1b9b: the current floorplan with the
+SRAM pin buffers and the lifted capture row. Through the detailed route it
+equals trial r30g in every figure (setup -0.199 ns there). Its ECO stage was
+started again at later commits, and the fourth attempt (8407424) went through
+both ECO passes and the whole sign-off run. Two findings came from the ECO.
+Without new guides for the nets that its incremental global route detours,
+the first pass ended at -1.344 ns with a pin at 2.64 ns at ss; with them it
+ended at -0.114 ns and 0.76 ns. And the second pass stopped in
+`repair_timing` with RSZ-0074 at one `u_eq` net, with or without those
+guides; it now runs the setup repair again without buffer removal after that
+stop (which removed no buffer in any pass). Its sign-off reads SIGNOFF FAIL: slack fails on setup at ss (-0.0588 ns on two endpoints), electrical only on its stale pending row (every electrical item passes, so r28's nine slew misses are gone), and record because `runs/signoff.csv` still holds r28's figures; the other 27 checks pass.
 
-Open: slew at ss, 9 pins over 0.75 ns on r28 (above). The flow at the current
-commit differs from r28's in four changes, none yet through sign-off. One is
-the SRAM pin buffers of e041590. The other is the capture row of 3403ba9: it
-stands 32.8 um above the south edge with rows under it, and met1 is taken off
-that strip, the cause of r28's four capture misses. Trial r30g
-(runs/r30g-capture-row.rst) took both through the detailed route. Every far
-SRAM pin got its buffer, the antenna repair ended with one net, and no SRAM
-pin is over 0.70 ns after the detailed route. But setup read -0.529 ns (TNS
--8.667) at global route and -0.199 ns after the detailed route, on `u_eq`
-lane adders, against r28's -0.145 and +0.167 ns. The other two are the
-ECO's detour guides and its setup repair after RSZ-0074 (8407424, above). RC correlation is a miss: no per-layer
+Open: setup at ss on r31, -0.0588 ns on two `u_eq` lane 3 tap-sum endpoints
+(above); r28's slew misses are gone on r31. The setup loss came with the
+capture row change (r28 read +0.167 ns after its detailed route, r30g and r31
+-0.199 ns; whether the change or the spread between placements causes it was
+not measured), and r31's second ECO pass repaired the two
+endpoints to +0.058 ns before its reroute took them back to -0.059 ns. The
+project's own checks (scan shift, four-state, idle power, RC correlation,
+stage margins, floorplan) were not run on r31's database before this commit;
+their last figures are r28's. RC correlation is a miss: no per-layer
 table reached 90% on any route, since coupling makes up about half of a
 net's capacitance. The views' comparison with derates fails on every figure,
 since the model carries no derates. Also open: the hold delay cells that scan
 mode puts on functional crossings from `rx_clk`, the overflow before detailed
-routing (184 on r28, 275 on r21), and insertion and group means off the
+routing (226 on r31, 184 on r28), and insertion and group means off the
 Clocking targets (not measured since r11). The size is far above the planned
 40,000 instances (corrected planned size about 110,000). Most of the excess
 comes from the synthesis recipe's area script, which maps adder trees to NAND
 gates. The block is not signed off: only `signoff run` giving SIGNOFF PASS
 would sign it off, and no release has been tagged. `signoff/pending` lists
-every open check with r28's figure and cause.
+every open check with the figure and cause of the run that found it.
 
 Figures come from the runs named in the table, at the commits their records
 give (r03 at c8caf1d, r04 at 99ae263, r05 at 160194c, r06 from the placement of
@@ -268,8 +266,8 @@ to the clock tree of 3b1062e and the later steps of da43d3e, sign-off with the
 feed points of e0634b7, from an empty build folder; r29g at e041590 on r28's
 clock-tree database; r30g at 3403ba9's flow with r28's synthesis; r28d with
 the ECO scripts of fae316f on r28's first-pass database; r31 at 9cf1b9b from
-an empty build folder through the detailed route, its first ECO passes at
-fae316f and 49e1817).
+an empty build folder through the detailed route, ECO attempts at fae316f and
+49e1817, and the ECO passes, finish, sign-off and views at 8407424).
 
 ## Use
 

@@ -180,7 +180,7 @@ taken out again, so the flow at the current commit is 2cc69e5's. r23's first
 ECO pass was started again from its detailed route at c983638 and stopped
 after its first antenna round, since it could not end in the time left.
 
-r28 (runs/r28-route.rst) is the last whole sign-off run. It ran `make
+r28 (runs/r28-route.rst) was the whole sign-off run before r31. It ran `make
 signoff` from an empty build folder. The record row now stands 27.6 um
 inside the north and east edges, so that rows of sites lie beyond its
 outer pins for buffers and antenna diodes (3b1062e). Global route takes met1

@@ -198,5 +198,23 @@ the sign-off run (``FLOW_THREADS=3``): every view was written, and the check
 passes every item but the comparison with derates, as on every earlier run
 (the model carries no derates).
 
-The project's own checks (``make own-checks``) had not finished when this
-record was written; they were stopped with the session.
+Own checks (``make own-checks``, same invocation)
+-------------------------------------------------
+
+* scan shift: 8 of 8 chains return their input (routed netlist): PASS;
+* four-state: control outputs known after reset: PASS;
+* idle power ratio: 10.37% (idle 16.248 mW, workload 156.716 mW, tt,
+  nominal extraction): PASS (r28: 9.59%);
+* RC correlation: 75.3% of 20,901 nets within 10%: FAIL, the listed miss;
+* stage margins: FAIL, the two endpoints that miss setup at sign-off
+  (``tap_sum_q[16]`` -0.0588 ns and ``[17]`` -0.0485 ns) had 0.7145 and
+  0.7168 ns at placement, above its 0.70 ns margin;
+* floorplan rules on the final database: FAIL on the scan chains alone:
+  "chain 3: 69 registers ends at net u_eq/lanes[3].tap_select[4]", lengths
+  1743 1743 1742 69 1742 1742 1742 1742, 12,265 of 13,938 scan registers on
+  a chain. The netlist simulation of the same database shifts all eight
+  chains, so the chain is whole in function and the check's tracer stops at
+  something that the ECO changed near ``u_eq/lanes[3].tap_select``, the
+  failing path's start. Not looked into; it stays a failure;
+* feed points: ``signoff/uqa.sources.toml`` holds the final database's strap
+  ends: PASS.

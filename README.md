@@ -43,11 +43,11 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | every clocks item passes (22 of 22) | r31 whole sign-off run |
 | Electrical at sign-off (slew, capacitance, fanout) | every item passes at every corner | every electrical item passes: no pin over the 0.75 ns slew limit at ss (r28: 9). The check failed only on its pending row, which had nothing left under it; the row is removed | r31 whole sign-off run |
 | RTL against the netlist (sign-off `rtl`) | pass | passes on r31's final netlist (7 of 7 items) | r31 |
-| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist | r28 (`make own-checks`) |
-| Control outputs known after reset (four-state) | all known | all known | r28, routed netlist |
-| Idle power ratio | at most 15% | 9.59% (tt, nominal extraction, gate-level activity of the idle and workload runs) | r28 final database (`make own-checks`) |
-| RC correlation | within 10% for 90% of nets over 100 um | 74.9% of 20,700 nets (a miss; median -0.49%, Pearson 0.985) with the table fitted to r18's route, on a route its fit never saw; r21 74.3%; r19 with r08's table 47.4% | r28 final database (`make own-checks`) |
-| Stage margins | no endpoint over its stage margin fails | 0: no endpoint fails setup at sign-off (margins 0.70, 0.35, 0.15 and 0.03 ns); sign-off is up to 1.82 ns worse than placement's slack and up to 0.57 ns worse than the detailed route's on some endpoints | r28 (`make own-checks`) |
+| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist; the floorplan check's chain tracer stops chain 3 after 69 registers at `u_eq/lanes[3].tap_select[4]` (a failure, not looked into) | r31 (`make own-checks`) |
+| Control outputs known after reset (four-state) | all known | all known | r31, routed netlist |
+| Idle power ratio | at most 15% | 10.37% (tt, nominal extraction, gate-level activity of the idle and workload runs; r28 9.59%) | r31 final database (`make own-checks`) |
+| RC correlation | within 10% for 90% of nets over 100 um | 75.3% of 20,901 nets (a miss; r28 74.9%, r21 74.3%) with the table fitted to r18's route, on a route its fit never saw | r31 final database (`make own-checks`) |
+| Stage margins | no endpoint over its stage margin fails | 2: the two endpoints that miss setup at sign-off had 0.71 ns at placement, above its 0.70 ns margin (r28: 0) | r31 (`make own-checks`) |
 | Static IR drop | at most 3% per rail | 0.45% (8.10 mV) on VDD and 0.45% (8.19 mV) on VSS, with feeds at the strap ends on the die edge | r31 whole sign-off run (`ir`) |
 
 ## Closed and open
@@ -226,10 +226,12 @@ Open: setup at ss on r31, -0.0588 ns on two `u_eq` lane 3 tap-sum endpoints
 capture row change (r28 read +0.167 ns after its detailed route, r30g and r31
 -0.199 ns; whether the change or the spread between placements causes it was
 not measured), and r31's second ECO pass repaired the two
-endpoints to +0.058 ns before its reroute took them back to -0.059 ns. The
-project's own checks (scan shift, four-state, idle power, RC correlation,
-stage margins, floorplan) were not run on r31's database before this commit;
-their last figures are r28's. RC correlation is a miss: no per-layer
+endpoints to +0.058 ns before its reroute took them back to -0.059 ns. On r31 the
+project's own checks give scan shift 8 of 8, four-state and idle power
+(10.37%) passing, and RC correlation (75.3%), stage margins (the two setup
+endpoints) and the floorplan check failing; the floorplan check fails only
+because its chain tracer stops chain 3 after 69 registers, where the
+simulation shifts all eight chains. RC correlation is a miss: no per-layer
 table reached 90% on any route, since coupling makes up about half of a
 net's capacitance. The views' comparison with derates fails on every figure,
 since the model carries no derates. Also open: the hold delay cells that scan

@@ -146,7 +146,7 @@ set logic 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} continue
-    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)[_0-9]} [$master getName]]} continue
+    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)[_0-9]} [$master getName]]} continue
     incr logic
     lassign [$inst getLocation] x y
     if {[covered [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]} { incr in_channels }
@@ -216,7 +216,7 @@ proc sequential {inst} {
 proc domain {inst} { return [clock_of [[$inst findITerm CLK] getNet]] }
 proc through_buffers {net} {
     set pin [driver $net]
-    while {$pin ne "" && [regexp {__(buf|clkbuf|clkdlybuf|dlygate)} [[[$pin getInst] getMaster] getName]]} {
+    while {$pin ne "" && [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)} [[[$pin getInst] getMaster] getName]]} {
         set net [[[$pin getInst] findITerm A] getNet]
         set pin [driver $net]
     }
@@ -271,7 +271,7 @@ proc functional_loads {net} {
             set master [[$inst getMaster] getName]
             set name [[$pin getMTerm] getName]
             if {$name eq "SCD" || ($name eq "D" && [string match *dlxtn* $master])} continue
-            if {[regexp {__(buf|clkbuf|clkdlybuf|dlygate)[_0-9]} $master]} {
+            if {[regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)[_0-9]} $master]} {
                 set output [$inst findITerm X]
                 if {[$output getNet] ne "NULL"} { lappend todo [$output getNet] }
             } else {
@@ -302,7 +302,7 @@ proc successor {net} {
             set master [[$inst getMaster] getName]
             set name [[$pin getMTerm] getName]
             if {$name eq "SCD" || ($name eq "D" && [string match *dlxtn* $master])} { return $inst }
-            if {$name eq "A" && [regexp {__(buf|clkbuf|clkdlybuf|dlygate)[_0-9]} $master]} {
+            if {$name eq "A" && [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)[_0-9]} $master]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} { lappend todo $output }
             }

@@ -4,7 +4,7 @@ uqa,bench_eq_msym_s,13.34
 uqa,cell_area_um2,1.25514e+06
 uqa,core_area_um2,7.25584e+06
 uqa,die_area_um2,7.95332e+06
-uqa,excepted_endpoints,550
+uqa,excepted_endpoints,558
 uqa,exceptions,14
 uqa,hold_slack_ns,0.050933
 uqa,max_delays_ns,12.5

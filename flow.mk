@@ -50,10 +50,17 @@ ECO_REROUTE ?= changed
 # The second pass (ECO2) repeats the ECO on the first one's routed database.
 ECO_ELECTRICAL ?= size buffer
 ECO2_ELECTRICAL ?= size buffer
-ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
-	$(DRT_HASH) $(ECO_REROUTE) $(ECO_ELECTRICAL))
-ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
-	$(ECO_HASH) $(ECO_REROUTE) $(ECO2_ELECTRICAL))
+# ECO_SKEW_TARGET and ECO2_SKEW_TARGET (ns) give each pass's capture registers
+# under that setup slack a clock buffer of their own (flow/eco_skew.tcl), 0
+# turns it off. The second pass's reroute takes back what its sizing gained on
+# the u_eq lane 3 tap sums (r31: +0.058 ns after the repairs, -0.059 ns
+# routed; with a 0.20 ns repair margin +0.075 and -0.058 ns).
+ECO_SKEW_TARGET ?= 0
+ECO2_SKEW_TARGET ?= 0.15
+ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
+	$(DRT_HASH) $(ECO_REROUTE) $(ECO_ELECTRICAL) $(ECO_SKEW_TARGET))
+ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
+	$(ECO_HASH) $(ECO_REROUTE) $(ECO2_ELECTRICAL) $(ECO2_SKEW_TARGET))
 ECO2_DIR := $(FLOW_DIR)/eco2
 FINISH_HASH := $(call hash,flow/finish.tcl flow/gds.sh,$(ECO2_HASH))
 
@@ -133,10 +140,10 @@ $(STAMPS)/drt.$(DRT_HASH): | $(STAMPS)/grt.$(GRT_HASH)
 	touch $@
 
 # One ECO pass in folder $(1) on $(1)/5_2_route.odb and its parasitics at both
-# corners, with the electrical steps $(2): repairs, incremental route in
+# corners, with the electrical steps $(2) and skew target $(3): repairs, incremental route in
 # sessions of its own, extraction of the result at both corners and its timing
 define eco_pass
-	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) UQA_ECO_ELECTRICAL='$(2)' \
+	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) UQA_ECO_ELECTRICAL='$(2)' UQA_ECO_SKEW_TARGET=$(3) \
 		$(call openroad_in,$(1)) flow/eco.tcl > $(1)/logs/eco.log 2>&1 || (tail -20 $(1)/logs/eco.log; exit 1)
 	UQA_DRT_END_ITER=$(DRT_END_ITER) $(FLOW_ENV) UQA_FLOW_DIR=$(1) flow/eco_route.sh $(FLOW_THREADS)
 	for corner in slow fast; do \
@@ -154,7 +161,7 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/drt.$(DRT_HASH)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/eco2.*
 	UQA_EXTRACT_DB=5_2_route.odb UQA_EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl \
 		> $(FLOW_DIR)/logs/extract_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/extract_fast.log; exit 1)
-	$(call eco_pass,$(FLOW_DIR),$(ECO_ELECTRICAL))
+	$(call eco_pass,$(FLOW_DIR),$(ECO_ELECTRICAL),$(ECO_SKEW_TARGET))
 	touch $@
 
 # Second ECO pass on the first one's routed database and extraction, in a
@@ -165,7 +172,7 @@ $(STAMPS)/eco2.$(ECO2_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	rm -rf $(ECO2_DIR) && mkdir -p $(ECO2_DIR)/logs
 	ln -s ../5_3_eco.odb $(ECO2_DIR)/5_2_route.odb
 	for corner in slow fast; do ln -s ../5_3_eco_$$corner.spef $(ECO2_DIR)/5_2_route_$$corner.spef; done
-	$(call eco_pass,$(ECO2_DIR),$(ECO2_ELECTRICAL))
+	$(call eco_pass,$(ECO2_DIR),$(ECO2_ELECTRICAL),$(ECO2_SKEW_TARGET))
 	touch $@
 
 # Fill cells, final database, netlist, DEF and GDS

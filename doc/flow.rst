@@ -860,6 +860,30 @@ dont_touch. With buffer removal off, the same repair ran through, so after
 such a stop the setup repair runs again with ``-skip_buffer_removal``
 (``reports/eco_setup_retry.txt``).
 
+Sizing cannot hold the last setup misses through the reroute. On r31 they
+were ``u_eq/lanes[3].u_lane/tap_sum_q[16]`` and ``[17]``: launched at 9.76 ns
+of clock latency at ss from ``u_eq/lanes[3].tap_select[3]`` and ``[4]``, which
+sit behind the tap-select clock gate, its balance chain of twelve
+``clkbuf_2`` and a clock-slew buffer of the clock-tree stage, and captured at
+8.32 ns. The data crosses the select fan-out (0.9 to 1.1 ns), the tap multiplexer, a
+chain of eight wire buffers (2.2 ns) and the lane's adder (5.8 ns). The second
+pass's sizing brought them to +0.058 ns and its reroute took them back to
+-0.059 ns; repairing to a 0.20 ns margin instead gave +0.075 ns and
+-0.058 ns (trial r33t, runs/r33t-eco2-skew.rst). The same registers keep
+1.26 to 1.31 ns of hold slack at D over both corners of the ECO session, and
+6.0 to 6.5 ns of setup slack on the paths that they launch. ``flow/eco_skew.tcl`` therefore gives a
+capture register whose setup slack after the setup repair is under
+``ECO2_SKEW_TARGET`` (0.15 ns; ``ECO_SKEW_TARGET`` for the first pass is 0,
+off) a ``clkbuf_2`` in front of its clock pin, one per clock net within
+40 um, when its hold slack at D is at least 0.40 ns at both corners of the
+session, every path that it launches has at least 1.00 ns of setup slack, no
+port lies in its data fan-in or fan-out (port registers keep the clocks
+check's port skew bound), and it is a flip-flop. The hold repair comes after
+it and sees the delayed clocks. Each candidate and what was done with it is in
+``reports/eco_skew.txt``. On r31's first-pass database the step delayed
+``tap_sum_q[16]`` to ``[18]`` of lane 3 with two buffers: setup +0.181 ns
+after the repairs and +0.118 ns routed and extracted, hold +0.049 ns.
+
 The detailed route runs in OpenROAD sessions of its own
 (``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped
 about 20% into its first iteration on a reset pin without access point

@@ -278,3 +278,12 @@ table.
      - 226 after repair
      - 0 router violations; sign-off routing, lvs and antenna pass, drc pass
      - not measured
+   * - r33t clock delay on capture registers under 0.15 ns in the second ECO pass, trial on r31's first-pass database, with fill and a whole sign-off run (runs/r33t-eco2-skew.rst)
+     - 3ab4794
+     - whole sign-off run
+     - +0.181 after the repairs, +0.118 routed; sign-off +0.1177 (a 0.20 ns repair margin instead: -0.058 routed)
+     - 0
+     - +0.049 after the ECO pass, +0.0298 at sign-off (tt)
+     - n/a
+     - 0 router violations; sign-off routing, lvs, antenna and drc pass; slack failed only on its stale pending row
+     - not measured

@@ -287,3 +287,12 @@ table.
      - n/a
      - 0 router violations; sign-off routing, lvs, antenna and drc pass; slack failed only on its stale pending row
      - not measured
+   * - r33 release run: make signoff from an empty build folder in one invocation (runs/r33-release.rst)
+     - 3ab4794 (pending list of 66d7cda)
+     - whole sign-off run, own checks and views
+     - placement +0.364, clock tree -0.911, global route -0.529, detailed route -0.199, first ECO pass -0.114, second +0.118, sign-off +0.1177
+     - -3.483 at the clock tree, -8.667 at global route, -0.590 after the detailed route, 0 at sign-off
+     - +0.054 at the clock tree, +0.022 at global route, +0.049 after the ECO passes, +0.0298 at sign-off (tt)
+     - 226 after repair
+     - 0 router violations; SIGNOFF PASS (drc, lvs, routing, antenna pass)
+     - 1,266,966 (sign-off placement)

@@ -132,3 +132,26 @@ corner (largest -68 ps at ss, ``scan_out[4]``, within the bar). LEF pins
 232 of 232 on their edges and layers with a GDS label each.
 
 Layout picture: runs/r33-layout.png (met1 to met4).
+
+Own checks
+----------
+
+``make own-checks`` as part of the same ``make signoff``, on the final
+database and the sign-off run's activity::
+
+    RESULT scan_shift 8 8 PASS
+    RESULT four_state 1 200 PASS
+    RESULT idle_power_ratio 0.1037 0.15 PASS
+    FAIL rc_correlation: 15741 of 20901 nets within 10% (75.3%)
+    RESULT rc_correlation 75.3% >=90% FAIL
+    RESULT stage_margins 0 0 PASS
+    PASS chains: 8 chains, lengths 1743 1743 1742 1742 1742 1742 1742 1742
+    PASS chains: 13938 of 13938 scan registers on a chain
+    check_floorplan: 0 failures
+    PASS power_sources: signoff/uqa.sources.toml holds the strap ends of build/flow/6_final.odb
+
+RC correlation (``check_layer_rc.txt``): median error -0.44%, 90th
+percentile of the error 15.94%, Pearson 0.9904. ``make signoff`` therefore
+exits with status 2 after SIGNOFF PASS; the miss is listed in
+``signoff/pending``, and the block is not signed off by the specification's
+rule while it stands.

@@ -397,8 +397,10 @@ check that shows the fix and what is still open.
        runs/r28d-detour-guard.rst, took the five ``u_eq`` pins under
        0.70 ns). On r31's detailed route the first ECO pass ended at
        2.64 ns on one pin without them and 0.77 ns with them
-       (runs/r31-signoff.rst); r31 has not reached sign-off.
-       Listed in ``signoff/pending``
+       (runs/r31-signoff.rst). r31 and the release run r33: every
+       electrical item passes at sign-off, no pin over the slew limit at any
+       corner (runs/r31-signoff.rst, runs/r33-release.rst); the pending row
+       is removed
    * - I14
      - moderate
      - r21: the clock pins of the 10 registers beside ``u_cap0``'s second
@@ -416,3 +418,36 @@ check that shows the fix and what is still open.
        the ``clkbuf_2``. r28: sign-off's clocks check passes every item, the
        clock-pin slew at tt among them (runs/r28-route.rst); the pending row
        is removed
+   * - I15
+     - serious
+     - r31: setup -0.0588 ns at sign-off on ``u_eq/lanes[3].u_lane/tap_sum_q[16]``
+       and ``[17]``. The launch registers ``u_eq/lanes[3].tap_select[3]`` and
+       ``[4]`` sit behind the tap-select clock gate and its balance chain
+       (9.76 ns of clock latency at ss), the capture registers at 8.32 ns; the
+       data crosses the select fan-out, the tap multiplexer, eight wire
+       buffers and the lane adder. Each ECO pass sized the paths to its
+       margin and its reroute took the repair back (second pass: +0.058 to
+       -0.059 ns).
+     - The second ECO pass gives a capture register whose setup slack after
+       the setup repair is under 0.15 ns a ``clkbuf_2`` in front of its clock
+       pin, where its hold and launched setup slacks and the port rules allow
+       (``flow/eco_skew.tcl``, 3ab4794). A repair margin of 0.20 ns was tried
+       first and ended at -0.058 ns routed (trial r33t).
+     - Trial r33t on r31's first-pass database, with a whole sign-off run
+       (runs/r33t-eco2-skew.rst), and the release run r33 from an empty build
+       folder (runs/r33-release.rst): three registers delayed by two buffers,
+       setup +0.118 ns after the ECO passes and +0.1177 ns at sign-off, hold
+       +0.0298 ns (tt); every slack item passes in both modes at every corner
+   * - I16
+     - moderate
+     - r31: the floorplan check's chain tracer stopped chain 3 after 69
+       registers at ``u_eq/lanes[3].tap_select[4]``, while the scan shift
+       simulation of the same netlist shifted all eight chains. The ECO's
+       hold repair had put a ``dlymetal6s2s_1`` (``u_eq/hold17323``) on that
+       register's output, and the tracer passed only through ``buf``,
+       ``clkbuf``, ``clkdlybuf`` and ``dlygate`` cells.
+     - The tracer and the check's other buffer rules also pass through
+       ``dlymetal`` delay cells (c5d0ecf).
+     - r31's final database: all eight chains traced (13,938 of 13,938 scan
+       registers), 0 failures; r33t and r33: the floorplan check passes
+       (``make own-checks``)

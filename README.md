@@ -8,7 +8,7 @@ quantized error), and keeps a record per modem: error energy for MER, amplitude
 and group delay at 12 bins, and a micro-reflection ratio. It is one flat level,
 `uqa`, on sky130hd with nine SRAMs, closed at 80 MHz at ss, 1.60 V, 100 C.
 
-![routed layout, run r31 (met1 to met4)](runs/r31-layout.png)
+![routed layout, release run r33 (met1 to met4)](runs/r33-layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and records are in [doc/interface.rst](doc/interface.rst), and the
@@ -32,23 +32,23 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Frozen outline | 1.5:1 at 46% | core 3,305.56 x 2,195.04 um (7,255,836 um2), die 3,427.92 x 2,320.16 um (7,953,323 um2) | floorplan of 301f799 |
 | Early sign-off (constraints, taps) | pass | pass | r04; clean-clone CI run at 160194c |
 | Placed setup slack at ss_100C_1v60 | no worse than -0.63 ns | +0.101 ns (TNS 0, hold +0.392 ns) | r08, placement at 211b586 |
-| Setup after the clock tree, mode func | no violation | -0.911 ns (TNS -3.48); after global route -0.529 ns (TNS -8.67); after the detailed route -0.199 ns (TNS -0.59) with extraction (r28: -0.470, -0.145 and +0.167 ns) | r31 (9cf1b9b, from an empty build folder) |
-| Hold after the clock tree, func and scan | no violation | +0.054 ns (func); +0.022 ns after global route | r31 |
-| Global-route overflow | 0 before detailed routing | 226 after repair; r28 184; r21 275; r19 301; r15 252; r09 89,178. The detailed route ends with 0 violations all the same | r31; r28; r21; r19; r15; r09 |
-| Placed setup slack | no worse than -0.63 ns | +0.364 ns (TNS 0, hold +0.371; r28 +0.497), repaired to the margin of 0.70 ns with the refitted table | r31 |
-| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r31 whole sign-off run |
-| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `lvs` and `antenna` pass, `drc` passes (3 of 3) | r31 |
-| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | SIGNOFF FAIL (not signed off): slack fails on setup at ss (-0.0588 ns, 2 endpoints), listed in `signoff/pending`; electrical fails only on its pending row with nothing under it (removed since); record fails because `runs/signoff.csv` holds r28's figures (excepted endpoints 558 against 550); the other 27 checks pass, drc, lvs, routing, antenna and clocks among them (runs/r31-signoff.rst) | r31 (9cf1b9b through the detailed route, ECO onward at 8407424) |
-| Setup and hold at sign-off, both modes, every corner | no violation | setup -0.0588 ns at ss in mode func on 2 of 28,589 endpoints (TNS -0.107 ns, `u_eq` lane 3 tap sums), listed in `signoff/pending`; 47 of 48 slack items pass; hold +0.0298 ns (tt). r28: setup +0.168 ns, hold +0.0509 ns | r31 whole sign-off run |
-| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | every clocks item passes (22 of 22) | r31 whole sign-off run |
-| Electrical at sign-off (slew, capacitance, fanout) | every item passes at every corner | every electrical item passes: no pin over the 0.75 ns slew limit at ss (r28: 9). The check failed only on its pending row, which had nothing left under it; the row is removed | r31 whole sign-off run |
-| RTL against the netlist (sign-off `rtl`) | pass | passes on r31's final netlist (7 of 7 items) | r31 |
-| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist; the floorplan check's chain tracer stops chain 3 after 69 registers at `u_eq/lanes[3].tap_select[4]` (a failure, not looked into) | r31 (`make own-checks`) |
-| Control outputs known after reset (four-state) | all known | all known | r31, routed netlist |
-| Idle power ratio | at most 15% | 10.37% (tt, nominal extraction, gate-level activity of the idle and workload runs; r28 9.59%) | r31 final database (`make own-checks`) |
-| RC correlation | within 10% for 90% of nets over 100 um | 75.3% of 20,901 nets (a miss; r28 74.9%, r21 74.3%) with the table fitted to r18's route, on a route its fit never saw | r31 final database (`make own-checks`) |
-| Stage margins | no endpoint over its stage margin fails | 2: the two endpoints that miss setup at sign-off had 0.71 ns at placement, above its 0.70 ns margin (r28: 0) | r31 (`make own-checks`) |
-| Static IR drop | at most 3% per rail | 0.45% (8.10 mV) on VDD and 0.45% (8.19 mV) on VSS, with feeds at the strap ends on the die edge | r31 whole sign-off run (`ir`) |
+| Setup after the clock tree, mode func | no violation | -0.911 ns (TNS -3.48); after global route -0.529 ns (TNS -8.67); after the detailed route -0.199 ns (TNS -0.59) with extraction; after the two ECO passes +0.118 ns (r28: -0.470, -0.145 and +0.167 ns after the detailed route) | r33 release run (equal to r31 through the first ECO pass) |
+| Hold after the clock tree, func and scan | no violation | +0.054 ns (func); +0.022 ns after global route; +0.049 ns after the ECO passes | r33 |
+| Global-route overflow | 0 before detailed routing | 226 after repair (a miss); r28 184; r21 275; r19 301; r15 252; r09 89,178. The detailed route ends with 0 violations all the same | r33 (as r31); r28; r21; r19; r15; r09 |
+| Placed setup slack | no worse than -0.63 ns | +0.364 ns (TNS 0, hold +0.371; r28 +0.497), repaired to the margin of 0.70 ns with the refitted table | r33 (as r31) |
+| Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r33 release run |
+| Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `lvs` and `antenna` pass, `drc` passes (3 of 3) | r33 release run |
+| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass (drc, lvs, routing, antenna, slack, clocks, electrical, ir, record among them); frozen, rebuilt, levels and faults have nothing to judge (runs/r33-release.rst). r31: SIGNOFF FAIL on setup at ss | r33 release run (`make signoff` at 3ab4794 from an empty build folder; pending list of 66d7cda) |
+| Setup and hold at sign-off, both modes, every corner | no violation | every slack item passes (48 of 48): setup +0.1177 ns at ss in mode func (`u_eq` lane 3 tap sums, with the second ECO pass's clock delay on three of their registers), hold +0.0298 ns (tt). r31: setup -0.0588 ns; r28: +0.168 ns | r33 release run |
+| Clocks at sign-off | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at tt | every clocks item passes (22 of 22): port skew 0.306 ns for `clk` at ss, clock-pin slew 129.6 ps at tt | r33 release run |
+| Electrical at sign-off (slew, capacitance, fanout) | every item passes at every corner | every electrical item passes (19 of 19): worst slew at ss 0.505 ns (`u_rec2` address, limit 0.75 ns); r28 had 9 pins over | r33 release run |
+| RTL against the netlist (sign-off `rtl`) | pass | passes on the final netlist (7 of 7 items) | r33 release run |
+| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist; the floorplan check traces all 8 chains (13,938 of 13,938 scan registers; its tracer stopped at a hold delay cell on r31, fixed in c5d0ecf) | r33 (`make own-checks`) |
+| Control outputs known after reset (four-state) | all known | all known | r33, routed netlist |
+| Idle power ratio | at most 15% | 10.37% (tt, nominal extraction, gate-level activity of the idle and workload runs; r28 9.59%) | r33 final database (`make own-checks`) |
+| RC correlation | within 10% for 90% of nets over 100 um | 75.3% of 20,901 nets (a miss, listed; median error -0.44%, Pearson 0.990; r31 75.3%, r28 74.9%) with the table fitted to r18's route, on a route its fit never saw | r33 final database (`make own-checks`) |
+| Stage margins | no endpoint over its stage margin fails | 0 (r31: 2) | r33 (`make own-checks`) |
+| Static IR drop | at most 3% per rail | 0.450% (8.10 mV) on VDD and 0.455% (8.18 mV) on VSS, with feeds at the strap ends on the die edge | r33 release run (`ir`) |
 
 ## Closed and open
 
@@ -208,7 +208,7 @@ not yet been through a detailed route or sign-off.
 Closed since r21: the clock-pin slew at tt (r28 passes every clocks item),
 and the record SRAM address slews.
 
-r31 (runs/r31-signoff.rst) is now the last whole sign-off run. It ran `make
+r31 (runs/r31-signoff.rst) was the whole sign-off run before r33. It ran `make
 signoff` from an empty build folder at 9cf1b9b: the current floorplan with the
 SRAM pin buffers and the lifted capture row. Through the detailed route it
 equals trial r30g in every figure (setup -0.199 ns there). Its ECO stage was
@@ -221,28 +221,44 @@ ended at -0.114 ns and 0.76 ns. And the second pass stopped in
 guides; it now runs the setup repair again without buffer removal after that
 stop (which removed no buffer in any pass). Its sign-off reads SIGNOFF FAIL: slack fails on setup at ss (-0.0588 ns on two endpoints), electrical only on its stale pending row (every electrical item passes, so r28's nine slew misses are gone), and record because `runs/signoff.csv` still holds r28's figures; the other 27 checks pass.
 
-Open: setup at ss on r31, -0.0588 ns on two `u_eq` lane 3 tap-sum endpoints
-(above); r28's slew misses are gone on r31. The setup loss came with the
-capture row change (r28 read +0.167 ns after its detailed route, r30g and r31
--0.199 ns; whether the change or the spread between placements causes it was
-not measured), and r31's second ECO pass repaired the two
-endpoints to +0.058 ns before its reroute took them back to -0.059 ns. On r31 the
-project's own checks give scan shift 8 of 8, four-state and idle power
-(10.37%) passing, and RC correlation (75.3%), stage margins (the two setup
-endpoints) and the floorplan check failing; the floorplan check fails only
-because its chain tracer stops chain 3 after 69 registers, where the
-simulation shifts all eight chains. RC correlation is a miss: no per-layer
-table reached 90% on any route, since coupling makes up about half of a
-net's capacitance. The views' comparison with derates fails on every figure,
-since the model carries no derates. Also open: the hold delay cells that scan
-mode puts on functional crossings from `rx_clk`, the overflow before detailed
-routing (226 on r31, 184 on r28), and insertion and group means off the
-Clocking targets (not measured since r11). The size is far above the planned
-40,000 instances (corrected planned size about 110,000). Most of the excess
-comes from the synthesis recipe's area script, which maps adder trees to NAND
-gates. The block is not signed off: only `signoff run` giving SIGNOFF PASS
-would sign it off, and no release has been tagged. `signoff/pending` lists
-every open check with the figure and cause of the run that found it.
+r33 (runs/r33-release.rst) is the release run: `make signoff
+FLOW_THREADS=10 THREADS=12` in a fresh clone at 3ab4794 with a build folder
+that began empty, in one invocation of 189 minutes, fast-forwarded during its
+detailed route to 66d7cda (which changes no stage input: documents, runs and
+the pending list). Through the first ECO pass it equals r31 file for file.
+Its second ECO pass gives the three `u_eq` lane 3 tap-sum registers that the
+setup repair left under 0.15 ns a clock buffer of their own
+(`flow/eco_skew.tcl`, trial r33t, runs/r33t-eco2-skew.rst), and ends at setup
++0.118 ns routed. **`signoff run` reads SIGNOFF PASS**: 30 checks pass, every
+slack item among them (setup +0.1177 ns at ss, hold +0.0298 ns at tt), and
+frozen, rebuilt, levels and faults have nothing to judge. `make views` wrote
+every view. The project's own checks on the same run: scan shift 8 of 8,
+four-state, idle power 10.37%, stage margins, the final floorplan check and the
+power sources pass; RC correlation fails (75.3% within 10%, target 90%).
+
+Open: RC correlation, 75.3% of nets over 100 um within 10% on r33 (target
+90%). Four different fits have missed it (the flow's first table, a refit of
+totals, a wire-delay fit, a refit to r18's route with Huber weights), and no
+per-layer table reached 90% on any route, since coupling makes up about half
+of a net's capacitance. It stays listed in `signoff/pending`. Since the
+specification signs the design off only when sign-off passes and the
+project's own checks pass on the same run, **the block is not signed off**,
+although the `signoff` command reads SIGNOFF PASS; the release goes on from
+r33's database. Also open, each listed in `signoff/pending` or below: the
+views' comparison with derates fails on every figure, since the Liberty
+model carries no derates (doc/integration.rst, Checks); the overflow before
+detailed routing (226 on r33 as on r31, 184 on r28) misses its goal of 0,
+though the detailed route ends with 0 violations; the hold delay cells that
+scan mode puts on functional crossings from `rx_clk`; insertion and group
+means off the Clocking targets (not measured since r11); the SRAM clock pins
+carry antenna diodes (33 on `u_cap3`'s `clk0` at r30g's detailed route,
+while every clocks item passes). The size is far above the planned 40,000
+instances (corrected planned size about 110,000). Most of the excess comes
+from the synthesis recipe's area script, which maps adder trees to NAND
+gates.
+
+Release 1.0 is tagged `v1.0` on the commit that records r33: its README,
+runs/r33-release.rst and `signoff/pending` come from that run.
 
 Figures come from the runs named in the table, at the commits their records
 give (r03 at c8caf1d, r04 at 99ae263, r05 at 160194c, r06 from the placement of
@@ -269,7 +285,10 @@ feed points of e0634b7, from an empty build folder; r29g at e041590 on r28's
 clock-tree database; r30g at 3403ba9's flow with r28's synthesis; r28d with
 the ECO scripts of fae316f on r28's first-pass database; r31 at 9cf1b9b from
 an empty build folder through the detailed route, ECO attempts at fae316f and
-49e1817, and the ECO passes, finish, sign-off and views at 8407424).
+49e1817, and the ECO passes, finish, sign-off and views at 8407424; r33t with
+the second ECO pass of 3ab4794 on r31's first-pass database; r33 at 3ab4794
+from an empty build folder in one invocation, with the pending list of
+66d7cda).
 
 ## Use
 
@@ -292,7 +311,7 @@ floorplan rules on the final database, scan shift and four-state netlist
 simulations, idle power ratio, RC correlation, stage margins; `make own-faults`
 runs each on its bad input). `make views` writes the hand-off views, and
 `make check-views` compares the abstract's pins with the GDS labels and the
-Liberty models' port timing with the block's own (last on r28's database). On r08's
+Liberty models' port timing with the block's own (last on r33's database). On r08's
 database the commands of both targets ran as separate steps, because its stages
 ran with the first-pass switches (runs/r08-third-pass.rst). Those switches are
 now make variables in the stages' hashes, and `make signoff` refuses a build
@@ -307,4 +326,9 @@ folder, in three make steps with different thread counts (`make drt`,
 `make check-views`. r28 ran `make signoff` from an empty build folder at one
 thread count (10). It was stopped twice after its global route and started
 again at a later commit, and went on from the global route each time. `make
-views` and `make check-views` ran on its final database.
+views` and `make check-views` ran on its final database. r31 ran it from an empty build folder through the
+detailed route and was started again from there at later commits for its
+ECO stage. r33 ran `make signoff` from an empty build folder in one
+invocation at one thread count (10 for the flow, 12 for the sign-off run),
+with `make views` and `make check-views` alongside once its final database
+was written.

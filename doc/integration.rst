@@ -49,6 +49,12 @@ the signed-off database. The runs quoted are:
        ``signoff run`` and ``make views``, with the record row 27.6 um inside
        the north and east edges (3b1062e); not signed off: nine slew misses
        at ss (runs/r28-route.rst), so not the signed-off database
+   * - r33
+     - the release run: ``make signoff`` at 3ab4794 from an empty build folder
+       in one invocation, the whole ``signoff run`` (SIGNOFF PASS) and
+       ``make views`` (runs/r33-release.rst). The project's RC correlation
+       check misses (75.3%), so by the specification's rule the block is not
+       signed off; the figures below marked r33 come from this database
 
 Pins
 ----
@@ -218,7 +224,36 @@ earliest and latest register and the spread of the port registers about the
 mean are published with it, from the same session and from sign-off's
 ``clocks`` check. Each corner gets a separate session, as in ``make views``.
 
-Current estimates at the slow corner (placeholders):
+r33, the release run: the mean clock arrival at the registers that sign-off's
+``clocks`` check reads (the mean its port-skew items measure against), mode
+``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ``ss_100C_1v60``
+     - ``tt_025C_1v80``
+     - ``ff_n40C_1v95``
+   * - ``clk``
+     - 8.992 ns
+     - 4.967 ns
+     - 3.293 ns
+   * - ``rx_clk``
+     - 5.496 ns
+     - 3.031 ns
+     - 2.023 ns
+   * - ``reg_clk``
+     - 2.150 ns
+     - 1.187 ns
+     - 0.787 ns
+
+Port registers lie within 0.306 ns of the mean for ``clk`` at ss (at most
+0.5 ns), 0.044 ns for ``rx_clk`` and 0.038 ns for ``reg_clk``. The session
+above (``mean_clock_arrival``) has not been run on r33's database.
+
+Earlier estimates at the slow corner (placeholders):
 
 .. list-table::
    :header-rows: 1
@@ -477,23 +512,23 @@ parent's and comes on top.
      - Value
      - Source and status
    * - Drop on ``VDD``
-     - 0.44% (7.98 mV)
-     - r28 sign-off run, placeholder
+     - 0.450% (8.10 mV)
+     - r33 release run, sign-off ``ir``
    * - Drop on ``VSS``
-     - 0.45% (8.08 mV)
-     - r28 sign-off run, placeholder
+     - 0.455% (8.18 mV)
+     - r33 release run, sign-off ``ir``
    * - Block power
-     - 150.2 mW, about 83 mA per rail
-     - r28 sign-off run, placeholder
+     - 152.4 mW (workload run, tt, mode func), about 85 mA per rail at 1.80 V
+     - r33 release run, sign-off ``power``
    * - Current density
      - not judged
      - no run
 
-r28 runs on the frozen RTL and outline, so this level uses about 0.45 of the
-3 points, under a sixth of the budget (r21: 0.44, r19: 0.46). r08's drop on an earlier netlist ran from
+On r33 this level uses about 0.455 of the 3 points, under a sixth of the
+budget (r28: 0.45, r21: 0.44, r19: 0.46). r08's drop on an earlier netlist ran from
 about 2.3 mV at the west edge to 6.7 mV at the die centre, worst at the
-preamble SRAM. The figures must be read again on the signed-off database
-before the parent fixes its share.
+preamble SRAM. These are r33's figures; the block is not signed off while its RC
+correlation miss stands (README).
 
 Scan
 ----
@@ -738,21 +773,22 @@ run's database and reports.
      - frozen outline since 87dca98 (r12 was 25 um narrower)
      - sign-off goal on the die area
    * - Clock latency per clock and corner
-     - slow corner only: r11 and r12 above
+     - r33: mean arrival per clock and corner from sign-off ``clocks`` (above)
      - ``mean_clock_arrival`` on the final database, sign-off ``clocks``
    * - Port-register spread about the mean
-     - r28 and r21: every clock within 0.5 ns (sign-off ``clocks``, port
-       skew passes); r19: 0.625 ns on ``clk`` (the head of scan chain 3); r08:
+     - r33, r28 and r21: every clock within 0.5 ns (sign-off ``clocks``,
+       port skew passes; r33: 0.306 ns on ``clk`` at ss); r19: 0.625 ns on ``clk`` (the head of scan chain 3); r08:
        2.01 ns (``clk``), 2.56 ns (``reg_clk``)
      - sign-off ``clocks``
    * - Static IR drop per rail
-     - 0.44% and 0.45% (r28)
+     - 0.450% and 0.455% (r33)
      - sign-off ``ir``
    * - Block power and current per rail
-     - 150.2 mW (r28)
+     - 152.4 mW (r33)
      - sign-off ``power``
    * - Chain length and shift time
-     - 1,719 registers, about 86 us (r09)
+     - 1,742 to 1,743 registers per chain (r33, floorplan check), about
+       87 us at the 20 MHz scan clock
      - ``reports/scan_chains.txt``
    * - Halo around the block
      - not agreed

@@ -14,10 +14,11 @@ the sign-off run.
 Stages
 ------
 
-Through the first ECO pass the run equals r31 (runs/r31-signoff.rst): the
-reports of placement, clock tree, global and detailed route and the first
-pass's final timing are the same files, and the first pass's routed database
-is the same bytes.
+Through the first ECO pass the run equals r31 (runs/r31-signoff.rst): of the
+69 reports in ``build/flow/reports`` that both runs wrote (placement, clock
+tree, global and detailed route, the first ECO pass), 66 are the same bytes
+and 3 differ only in a global-route run time; the first pass's routed
+database is the same bytes.
 
 .. list-table::
    :header-rows: 1

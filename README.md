@@ -225,7 +225,7 @@ r33 (runs/r33-release.rst) is the release run: `make signoff
 FLOW_THREADS=10 THREADS=12` in a fresh clone at 3ab4794 with a build folder
 that began empty, in one invocation of 189 minutes, fast-forwarded during its
 detailed route to 66d7cda (which changes no stage input: documents, runs and
-the pending list). Through the first ECO pass it equals r31 file for file.
+the pending list). Through the first ECO pass it equals r31: its 69 stage reports there match r31's but for three global-route run times, and the first pass's routed database is the same bytes.
 Its second ECO pass gives the three `u_eq` lane 3 tap-sum registers that the
 setup repair left under 0.15 ns a clock buffer of their own
 (`flow/eco_skew.tcl`, trial r33t, runs/r33t-eco2-skew.rst), and ends at setup

@@ -156,3 +156,12 @@ percentile of the error 15.94%, Pearson 0.9904. ``make signoff`` therefore
 exits with status 2 after SIGNOFF PASS; the miss is listed in
 ``signoff/pending``, and the block is not signed off by the specification's
 rule while it stands.
+
+Record
+------
+
+After the run, ``signoff run signoff/uqa.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j 12``
+on r33's build folder wrote its 15 recorded figures into ``runs/signoff.csv``
+(they had been r28's, with r31's excepted endpoints). Its figures line equals
+the release run's, digit for digit, and its 8 checks pass.

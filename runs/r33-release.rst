@@ -151,6 +151,26 @@ database and the sign-off run's activity::
     check_floorplan: 0 failures
     PASS power_sources: signoff/uqa.sources.toml holds the strap ends of build/flow/6_final.odb
 
+Idle power, from ``build/metrics/power/power_ratio.txt``: tt corner
+(``sky130_fd_sc_hd__tt_025C_1v80``, SRAMs TT), nominal OpenRCX extraction,
+mode ``func``; activity from the RTL runs ``test=idle`` (window 50 to 400 us)
+and ``test=workload`` (window 300 to 1,100 us), mapped onto the final
+netlist's register, SRAM and input pins (99.7% of the pins that the RTL
+activity can reach). Standard cells: idle 16.248 mW, workload 156.723 mW, ratio
+10.37% (at most 15%). Each unit's root gate in the idle window, read from the
+enable flops' outputs in ``build/metrics/power/idle.saif`` (350 us)::
+
+    unit                      enable flop   time high   toggles
+    eq    (u_eq_gate)         eq_on         0 ps        0
+    resp  (u_resp_gate)       resp_on       0 ps        0
+    rec   (u_rec_gate)        rec_on        0 ps        0
+    csr   (u_csr_gate)        csr_on        0 ps        0
+    capture read (u_capr_gate)  capr_on     0 ps        0
+    capture write (u_capw_gate) capw_on     0 ps        0
+
+So every root gate stays closed through the idle window; what switches is
+the ungated allocation, match and compare logic and the synchronizers.
+
 RC correlation (``check_layer_rc.txt``): median error -0.44%, 90th
 percentile of the error 15.94%, Pearson 0.9904. ``make signoff`` therefore
 exits with status 2 after SIGNOFF PASS; the miss is listed in

@@ -160,16 +160,16 @@ activity can reach). Standard cells: idle 16.248 mW, workload 156.723 mW, ratio
 10.37% (at most 15%). Each unit's root gate in the idle window, read from the
 enable flops' outputs in ``build/metrics/power/idle.saif`` (350 us)::
 
-    unit                      enable flop   time high   toggles
-    eq    (u_eq_gate)         eq_on         0 ps        0
-    resp  (u_resp_gate)       resp_on       0 ps        0
-    rec   (u_rec_gate)        rec_on        0 ps        0
-    csr   (u_csr_gate)        csr_on        0 ps        0
-    capture read (u_capr_gate)  capr_on     0 ps        0
-    capture write (u_capw_gate) capw_on     0 ps        0
+    unit            root gate     enable flop   time high   toggles
+    eq              u_eq_gate     eq_on         0 ps        0
+    resp            u_resp_gate   resp_on       0 ps        0
+    rec             u_rec_gate    rec_on        0 ps        0
+    csr storage     u_csr_gate    csr_on        0 ps        0
+    capture read    u_capr_gate   capr_on       0 ps        0
+    capture writer  u_capw_gate   capw_on       0 ps        0
 
-So every root gate stays closed through the idle window; what switches is
-the ungated allocation, match and compare logic and the synchronizers.
+So every root gate stays closed through the idle window. Which ungated
+cells make up the 16.248 mW was not broken down.
 
 RC correlation (``check_layer_rc.txt``): median error -0.44%, 90th
 percentile of the error 15.94%, Pearson 0.9904. ``make signoff`` therefore

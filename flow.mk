@@ -25,7 +25,7 @@ SYNTH_HASH := $(call hash,flow/config.mk flow/synth.tcl flow/cell_count.py $(wil
 FLOORPLAN_HASH := $(call hash,flow/setup.tcl flow/floorplan.tcl $(SDC_FILES),\
 	$(SYNTH_HASH))
 PLACE_MODE ?= full
-PLACE_HASH := $(call hash,flow/setup.tcl flow/place.tcl flow/place_repair.tcl flow/guides.tcl flow/scan_chains.tcl flow/picture.py $(SDC_FILES),\
+PLACE_HASH := $(call hash,flow/setup.tcl flow/place.tcl flow/place_repair.tcl flow/pin_drivers.tcl flow/guides.tcl flow/scan_chains.tcl flow/picture.py $(SDC_FILES),\
 	$(FLOORPLAN_HASH) $(PLACE_MODE))
 
 # Stages after placement, timed at the slow and fast corners

@@ -11,11 +11,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only, which is used at every corner, so they
-# carry twice the derate of the standard cells.
+# carry twice the derate of the standard cells, on their delays and on their
+# setup and hold checks.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # Drivers and loads
 # The hand-off timing models are written with ::uqa_model_ports set, without
@@ -27,8 +32,8 @@ if {![info exists ::uqa_model_ports] || !$::uqa_model_ports} {
 set_load 0.020 [all_outputs]
 
 # Slew limit
-# The SRAMs' Liberty asks for 0.04 ns on their address and mask pins, which no
-# standard cell meets at the slow corner. OpenSTA takes a slew limit only for
-# the whole design, so every pin, SRAM inputs included, is held to 0.75 ns,
-# half the standard cells' own limit.
+# Every pin is held to 0.75 ns, half the standard cells' own limit. The SRAMs'
+# address and mask pins keep their Liberty's 0.04 ns, which the timer applies
+# with this one; the placement stage drives each of them from an inverter
+# beside it (flow/pin_drivers.tcl).
 set_max_transition 0.75 [current_design]

@@ -10,10 +10,10 @@ export PLATFORM = sky130hd
 export VERILOG_FILES = $(sort $(wildcard $(UQA_RTL)/*.sv))
 export SDC_FILE = $(UQA_ROOT)/constraints/uqa_func.sdc
 
-# SRAMs, run-time copies from the technology set-up
+# SRAMs: LEF copies from the technology set-up, the kit's Liberty
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(UQA_TECH)/$(macro).lef)
-export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(UQA_TECH)/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

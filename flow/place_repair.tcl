@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 set place_mode full
 if {[info exists ::env(UQA_PLACE_MODE)]} { set place_mode $::env(UQA_PLACE_MODE) }
 
+# SRAM address and mask pins get drivers beside them before any repair
+source flow/pin_drivers.tcl
+sram_pin_drivers $out/reports/pin_drivers.txt
+
 if {$place_mode ne "global"} {
     # Electrical and timing repair
     # repair_design fixes slew, capacitance and fanout first, with 20% to spare

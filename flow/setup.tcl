@@ -6,6 +6,8 @@ file mkdir $out/reports
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+# The SRAMs' Liberty is the kit's, with its limits as installed
+set sram_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
 # Repair buffers on the nets to the SRAMs' outer pins land on the Steiner
 # trunk in the margin beside the core edge, where the nearest row lies past
@@ -27,7 +29,7 @@ if {[info exists read_views] && $read_views} {
     foreach macro $srams { read_lef $tech/$macro.lef }
 }
 read_liberty $cell_lib
-foreach macro $srams { read_liberty $tech/${macro}_TT_1p8V_25C.lib }
+foreach macro $srams { read_liberty $sram_libs/${macro}_TT_1p8V_25C.lib }
 
 # Setup repair
 # repair_timing can string dozens of buf_1 rebuffers on one path (90 of them,

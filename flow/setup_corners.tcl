@@ -9,6 +9,8 @@ set cell_libs [dict create \
     slow $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     fast $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+# The SRAMs' Liberty is the kit's, with its limits as installed
+set sram_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
 # Repair buffers on the nets to the SRAMs' outer pins land on the Steiner
 # trunk in the margin beside the core edge, where the nearest row lies past
@@ -28,7 +30,7 @@ proc read_list {path} {
 define_corners slow fast
 dict for {corner lib} $cell_libs {
     read_liberty -corner $corner $lib
-    foreach macro $srams { read_liberty -corner $corner $tech/${macro}_TT_1p8V_25C.lib }
+    foreach macro $srams { read_liberty -corner $corner $sram_libs/${macro}_TT_1p8V_25C.lib }
 }
 
 proc load_stage {db} {

@@ -10,7 +10,7 @@ set libs [dict create \
 set rules [dict create slow max typical nom fast min]
 read_liberty [dict get $libs $corner]
 foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    read_liberty build/flow/tech/${macro}_TT_1p8V_25C.lib
+    read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${macro}_TT_1p8V_25C.lib
 }
 read_db build/flow/6_final.odb
 set ::clock_tree_built 1

@@ -402,6 +402,11 @@ signed number:
 * later than the start, or equal while a burst is in progress: the window is
   dropped as late;
 * earlier: the window waits.
+* a window that reaches capture while a late chain runs at its start minislot
+  may be compared in that chain and start its burst, or be judged at the next
+  minislot start and dropped as late. The outcome for such a window is free. It
+  depends on how many windows were ahead of it and when it arrived, and the
+  data are right either way.
 
 After a window is dropped or started, the next window is compared with the
 same minislot number in the following ``rx_clk`` cycle. With one symbol in

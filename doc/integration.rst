@@ -157,7 +157,9 @@ asynchronously and is released through a synchronizer in the domain. A
 domain leaves reset only after the domains it talks to have acknowledged the
 reset through synchronizers of their clock (the specification, Clocks and resets),
 so the parent must keep all three clocks running while any reset is released.
-With ``rx_clk`` stopped, for example, a core reset never ends.
+With ``rx_clk`` stopped, for example, a core reset never ends. Outside a reset
+release, ``rx_clk`` and ``reg_clk`` may stop and restart, and so may ``clk``
+while the block is idle.
 
 The acknowledge hold counts cover partners with periods up to 58 ns beside a
 12.5 ns ``clk``, from the bound ``HOLD >= 3 T_partner / T_own + 2`` with

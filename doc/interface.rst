@@ -45,7 +45,8 @@ named in the table. The resets, ``test_mode`` and the scan inputs are not regist
      - in
      - 1
      - rx_clk
-     - One symbol on ``rx_i`` and ``rx_q`` in this cycle.
+     - One symbol on ``rx_i`` and ``rx_q`` in this cycle. At most one symbol in
+       any eight ``rx_clk`` cycles (5.12 Msym/s).
    * - ``rx_i``, ``rx_q``
      - in
      - 12 each
@@ -66,7 +67,8 @@ named in the table. The resets, ``test_mode`` and the scan inputs are not regist
      - in
      - 1
      - clk
-     - An allocation entry is offered.
+     - An allocation entry is offered. Held, with ``alloc_entry``, until the entry
+       is taken.
    * - ``alloc_ready``
      - out
      - 1
@@ -116,7 +118,8 @@ named in the table. The resets, ``test_mode`` and the scan inputs are not regist
      - out
      - 32
      - reg_clk
-     - Read data, valid in the cycle of ``reg_ack`` of a read. Zero after a write.
+     - Read data, valid in the cycle of ``reg_ack`` of a read. Zero in the cycle of
+       ``reg_ack`` of a write.
    * - ``reg_irq``
      - out
      - 1
@@ -148,9 +151,13 @@ Allocation port
 ~~~~~~~~~~~~~~~
 
 ``alloc_ready`` is low while the core is in reset and for the cycles that the
-reset release takes (see Resets below). It also drops when the window queue (16
-entries) is full, or while the receiver domain is in reset and a matched window
-waits to enter the queue, so an allocation is never lost inside the block. When
+reset release takes (see Resets below). It also drops once ``sched``'s own
+buffer is full, or while the receiver domain is in reset and a matched window
+waits to enter the queue, so an allocation is never lost inside the block.
+``sched`` holds a window register, a match register and a three-entry queue
+ahead of the window queue (16 entries). Offered at full rate, with every window
+waiting for a start far ahead, 21 matched allocations are taken before
+``alloc_ready`` falls. When
 ``CTRL.ENABLE`` is 0 allocations are still taken and counted, but none matches.
 
 An allocation matches watch-list entry ``e`` when the entry is enabled, its SID
@@ -184,6 +191,11 @@ with ``rx_ms_start``. Minislot numbers are compared modulo 2^32, as
   late in the same way.
 * When a window starts and neither half of the capture buffer is free, the burst
   is dropped and counted in ``CNT_OVERRUN`` (interrupt ``OVERRUN``).
+* A window that reaches capture while a late chain runs at its start minislot
+  may be compared in that chain and start its burst, or be judged at the next
+  minislot start and dropped as late. The outcome for such a window is free. It
+  depends on how many windows were ahead of it and when it arrived, and the
+  data are right either way.
 
 Bursts of one modem may follow each other back to back, the second starting in
 the minislot where the first ends. Symbols with ``rx_valid`` low are skipped and
@@ -209,9 +221,17 @@ Register port
 
 An access starts in the first cycle in which ``reg_req`` is seen high once the
 handshake of the access before has ended. The address, ``reg_we`` and
-``reg_wdata`` are taken in that cycle. ``reg_ack`` follows after a
-latency that is not fixed (typically 5 to 8 ``reg_clk`` cycles, and up to about 20
-when a record read waits behind an update). Only one access is outstanding.
+``reg_wdata`` are taken in that cycle. The latency is not fixed. Counted from the
+edge that first samples ``reg_req`` high to the edge that raises ``reg_ack``, an
+idle block takes:
+
+* 6 to 8 ``reg_clk`` cycles for registers, the watch list and unmapped addresses,
+* 6 to 9 for ``PREAMBLE``,
+* 7 to 10 for ``CAPTURE``,
+* 8 to 10 for ``RECORD``.
+
+Under traffic an access takes up to 20 cycles, when a record access waits behind
+an update. Only one access is outstanding.
 
 ``reg_ack`` is never given while ``reg_rst_n`` is asserted. The core reset reaches
 the register domain through a two-flop synchronizer, so an answer already on its
@@ -219,7 +239,8 @@ way can still be given in the first two ``reg_clk`` cycles after ``rst_n`` asser
 and none is given after that until the core's reset ends. A request that is held
 while the core is in reset is performed exactly once after the core's reset ends.
 A register-domain reset withdraws the request, and any answer that was on its way
-is discarded.
+is discarded. A request still high when ``reg_rst_n`` is released starts a new
+access, so a write that had already reached the core is performed again.
 
 Registers
 ---------
@@ -345,6 +366,12 @@ its reset value on a core reset.
      - 0
      - [1:0] MOD: 0 QPSK, 1 16-QAM, 2 and 3 64-QAM. [7:4] TRAIN_SHIFT and [11:8]
        TRACK_SHIFT, the LMS step shifts ``s`` for training and decision-directed symbols.
+       At the nominal signal level the loop converges with TRAIN_SHIFT 9 or 10 and
+       TRACK_SHIFT 11 or 12. Shifts of 10 and 12 read within 0.75 dB of the
+       channel's SNR. A training shift of 7 diverges (flat channel at 60 dB SNR,
+       exact initial taps, 96-symbol preamble: the error grows from 1 to 200 LSB
+       during the preamble and the record reads an MER of 19 dB). Other values
+       are not characterized.
    * - 0x0100 + 2e
      - ``WATCH_SID[e]``
      - RW
@@ -489,7 +516,12 @@ Where requests meet
        allocations are matched
      - The write takes effect between two allocations. An allocation is matched
        wholly against the entries and ``ENABLE`` before the write or wholly after
-       it. Windows already queued keep the SID they were matched with.
+       it. Windows already queued keep the SID they were matched with. An
+       allocation is matched when it leaves ``sched``'s three-entry queue for the
+       match stage, which can be long after its take while the window queue is
+       full, so an allocation taken before a write can be matched after it.
+       ``CNT_ZERO`` counts an allocation as it leaves the match stage, and
+       ``CNT_MATCH`` counts its window as it enters the window queue.
    * - Host read of ``WATCH_SID`` or ``WATCH_IUC`` while ``rec`` looks up an entry
      - ``rec`` has priority on the watch list's read port. The host read waits one
        or two core cycles and returns the entry as it stands then.

@@ -300,10 +300,12 @@ fraction ``f`` and a dropped remainder::
 
    L = 98,642 e + T[index] + ((S[index] f + 128) >> 8)
 
-98,642 is ``20 log10(2) 2^14`` rounded. ``T[i]`` is ``20 log10(1 + i / 32) 2^14``
-raised by half of the segment's largest interpolation error (the chord's error
-plus one fraction LSB for the truncated bits) and rounded. ``S[i]`` is the
-difference of the rounded exact values at both ends. The raise centres the error
+98,642 is ``20 log10(2) 2^14`` rounded. ``T[i]`` is the exact value of
+``20 log10(1 + i / 32) 2^14`` plus half of the segment's largest interpolation
+error (the chord's error plus one fraction LSB for the truncated bits), rounded
+once at the end. The chord runs through the exact, unrounded values at both ends
+of the segment. ``S[i]`` is the difference of the rounded exact values at both
+ends. The raise centres the error
 on zero, and within an octave ``L`` is off by at most 17 units (0.001 dB). The
 octave constant adds 0.4 units per octave, which cancels in a pair of similar
 magnitudes. A magnitude of 0 reads as 1.
@@ -357,11 +359,11 @@ Micro-reflection
 and so on up to +-23. A delay is skipped when neither ``w[p + d]`` (0 to 23) nor
 ``b[d]`` (``d`` from 1 to 8) exists. For every other delay::
 
-   acc = -(w[p+d] * 2^15) + 2^14 + b[d] * w[p]      complex, 37 bits
-   c   = sat18(acc >>> 15)                          per component
-   q   = c_re^2 + c_im^2                            36 bits
+   acc = -(w[p+d] * 2^15) + (2^14 + j 2^14) + b[d] * w[p]      complex, 37 bits
+   c   = sat18(acc >>> 15)                                    per component
+   q   = c_re^2 + c_im^2                                      36 bits
 
-where a missing ``w[p + d]`` or ``b[d]`` counts as 0 and ``sat18`` limits to
+where the rounding constant ``2^14`` is added to each component, a missing ``w[p + d]`` or ``b[d]`` counts as 0 and ``sat18`` limits to
 -131,072 to 131,071. The delay with the largest
 ``q`` wins, and the first one visited keeps a tie, which gives the smallest
 ``|d|`` and then the negative delay. The register starts at ``q = 0`` with delay
@@ -383,9 +385,9 @@ winner's delay as a 6-bit signed number. Two cases need a defined value.
 
 * When ``w[p] = 0``, ``mr`` is +32,767 and the delay is that of the largest
   ``|w[p + d]|``, found as usual.
-* When there is no echo at all, ``c = 0`` reads as magnitude 1, so ``mr`` is
-  about -124.75 dB for ``|w[p]| = 1.0`` and lower for larger main taps. The delay
-  is 0.
+* When ``w[p]`` is not 0 and there is no echo at all, ``c = 0`` reads as
+  magnitude 1, so ``mr`` is about -124.75 dB for ``|w[p]| = 1.0`` and lower for
+  larger main taps. The delay is 0.
 
 The saturation of ``c`` to 18 bits matters only for an echo larger than 4.0 in
 tap units, where ``mr`` is already above +12 dB for a unit main tap.

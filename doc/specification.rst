@@ -587,6 +587,9 @@ sources, with 8 mW for each SRAM. The drop target is 3% of 1.8 V per rail.
    * - West, central band, lower part
      - ``rx_*``
      - beside the capture writer
+   * - West, central band, middle
+     - ``clk``, ``rst_n``
+     - between ``rx_*`` and ``alloc_*``
    * - West, central band, upper part
      - ``alloc_*``
      - beside ``sched``
@@ -594,7 +597,7 @@ sources, with 8 mW for each SRAM. The drop target is 3% of 1.8 V per rail.
      - ``reg_*``
      - the 300 um strip west of the record row
    * - East, centre
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_*``
+     - ``test_mode``, ``scan_*``
      - the central band
 
 Timing budgets

@@ -45,7 +45,7 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | RTL against the netlist (sign-off `rtl`) | pass | passes on the final netlist (7 of 7 items) | r33 release run |
 | Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist; the floorplan check traces all 8 chains (13,938 of 13,938 scan registers; its tracer stopped at a hold delay cell on r31, fixed in c5d0ecf) | r33 (`make own-checks`) |
 | Control outputs known after reset (four-state) | all known | all known | r33, routed netlist |
-| Idle power ratio | at most 15% | 10.37% (tt, nominal extraction, gate-level activity of the idle and workload runs; r28 9.59%) | r33 final database (`make own-checks`) |
+| Idle power ratio | at most 15% | 10.37% (tt, nominal extraction; register and input activity of the RTL idle and workload runs, mapped onto the final netlist, with the power tool propagating the combinational activity; r28 9.59%) | r33 final database (`make own-checks`) |
 | RC correlation | within 10% for 90% of nets over 100 um | 75.3% of 20,901 nets (a miss, listed; median error -0.44%, Pearson 0.990; r31 75.3%, r28 74.9%) with the table fitted to r18's route, on a route its fit never saw | r33 final database (`make own-checks`) |
 | Stage margins | no endpoint over its stage margin fails | 0 (r31: 2) | r33 (`make own-checks`) |
 | Static IR drop | at most 3% per rail | 0.450% (8.10 mV) on VDD and 0.455% (8.18 mV) on VSS, with feeds at the strap ends on the die edge | r33 release run (`ir`) |

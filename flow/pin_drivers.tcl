@@ -31,6 +31,7 @@ proc sram_pin_drivers {report} {
     puts $handle "# sram pin edge driver_cells target_x_um target_y_um"
     set count 0
     set skipped 0
+    set kept {}
     foreach sram [$block getInsts] {
         if {![[$sram getMaster] isBlock]} continue
         set box [$sram getBBox]
@@ -84,16 +85,17 @@ proc sram_pin_drivers {report} {
                 [$inst findITerm A] connect $net
                 $inst setLocation $bx $by
                 $inst setPlacementStatus PLACED
-                $inst setDoNotTouch 1
-                $output setDoNotTouch 1
                 set load [$inst findITerm A]
                 lappend names $name
+                lappend kept $inst $output
             }
             puts $handle [format "%s %s %s %s %.2f %.2f" [$sram getName] $pin $edge [join $names ,] \
                 [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
             incr count
         }
     }
+    # Kept only once every chain is joined: ODB refuses to rewire a kept cell
+    foreach object $kept { $object setDoNotTouch 1 }
     puts $handle "# $count pins given drivers, $skipped left (constant or undriven)"
     close $handle
     global_connect

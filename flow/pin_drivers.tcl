@@ -10,8 +10,8 @@
 # buf_8 takes the original net, whatever its slew (0.09 ns out of it into the
 # clkinv_8 at a 0.75 ns input). At ss the three add 0.48 to 0.72 ns. (Figures
 # from the cells' ss_100C_1v60 tables.)
-# The three cells and their nets are dont_touch, so no later repair sizes,
-# removes or splits them. A pin tied to a constant, or on a net without a
+# The two inverters and the nets from the buf_8 on are dont_touch, so no later
+# repair sizes, removes or splits them. A pin tied to a constant, or on a net without a
 # driver, is left as it is.
 
 proc sram_pin_drivers {report} {
@@ -87,7 +87,8 @@ proc sram_pin_drivers {report} {
                 $inst setPlacementStatus PLACED
                 set load [$inst findITerm A]
                 lappend names $name
-                lappend kept $inst $output
+                # The buf_8 stays free, so that repairs can buffer or size its input side
+                if {[string match *buf* [$master getName]]} { lappend kept $output } else { lappend kept $inst $output }
             }
             puts $handle [format "%s %s %s %s %.2f %.2f" [$sram getName] $pin $edge [join $names ,] \
                 [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]

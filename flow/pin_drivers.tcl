@@ -1,25 +1,25 @@
 # SRAM address and mask pin drivers, placement stage
 #
-# The SRAMs' Liberty limits the slew on addr0, addr1 and wmask0 to 0.04 ns.
-# No buffer meets that at ss: a buf_12 beside the pin gives 0.043 ns, a buf_8
-# 0.045 ns, with a fast input. An inverter does, when its own input is fast:
-# a clkinv_16 gives 0.031 ns into the pin's 6.9 fF plus 2 fF of wire, and
-# 0.034 ns into 12 fF, behind a clkinv_8 that a buf_8 drives. So each such pin
-# that a signal drives gets a buf_8, a clkinv_8 and a clkinv_16 of its own, in
-# a line out from the SRAM edge beside it, with the clkinv_16 nearest. The
-# buf_8 takes the original net, whatever its slew (0.09 ns out of it into the
-# clkinv_8 at a 0.75 ns input). At ss the three add 0.48 to 0.72 ns. (Figures
+# The SRAMs' Liberty limits the slew on addr0, addr1 and wmask0 to 0.04 ns,
+# measured from 10% to 90%, where the standard cells measure 20% to 80%, so a
+# pin sees 4/3 of its driver's table slew. That leaves 0.030 ns at the driver.
+# No buffer gets there at ss (buf_16 0.050 ns into 10 fF). A clkinv_16 does
+# when its own input is fast: 0.0272 ns at a 0.03 ns input, 0.029 ns at 0.06
+# ns and 0.031 ns at 0.08 ns, into 10 fF. So each such pin that a signal
+# drives gets a buf_16, a clkinv_16 and a clkinv_16 of its own, in a line out
+# from the SRAM edge beside it. The buf_16 takes the original net, whatever
+# its slew, and the middle inverter gives the last one about 0.06 ns. (Figures
 # from the cells' ss_100C_1v60 tables.)
-# The two inverters and the nets from the buf_8 on are dont_touch, so no later
-# repair sizes, removes or splits them. A pin tied to a constant, or on a net without a
-# driver, is left as it is.
+# The two inverters and the nets from the buf_16 on are dont_touch, so no
+# later repair sizes, removes or splits them. A pin tied to a constant, or on
+# a net without a driver, is left as it is.
 
 proc sram_pin_drivers {report} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    set chain [list sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__buf_8]
+    set chain [list sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_16]
     set masters {}
     foreach name $chain {
         set master [$db findMaster $name]
@@ -52,13 +52,13 @@ proc sram_pin_drivers {report} {
             set gaps [list [expr {$px - [$box xMin]}] west [expr {[$box xMax] - $px}] east \
                 [expr {$py - [$box yMin]}] south [expr {[$box yMax] - $py}] north]
             set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
-            # Clear of the rows' cut around the SRAM (2 um at the sides, 5.2 um
-            # above and below), as the route stage's pin buffers
+            # Just past the rows' cut around the SRAM (2 um at the sides, 5.2 um
+            # above and below), to keep the last wire short
             switch $edge {
-                west  { set x [expr {[$box xMin] - 4 * $dbu}]; set y $py }
-                east  { set x [expr {[$box xMax] + 4 * $dbu}]; set y $py }
-                south { set x $px; set y [expr {[$box yMin] - 8 * $dbu}] }
-                north { set x $px; set y [expr {[$box yMax] + 8 * $dbu}] }
+                west  { set x [expr {[$box xMin] - 5 * $dbu / 2}]; set y $py }
+                east  { set x [expr {[$box xMax] + 5 * $dbu / 2}]; set y $py }
+                south { set x $px; set y [expr {[$box yMin] - 11 * $dbu / 2}] }
+                north { set x $px; set y [expr {[$box yMax] + 11 * $dbu / 2}] }
             }
             # Built from the pin outward: each new cell drives what the previous
             # one took, and takes the original net
@@ -87,7 +87,7 @@ proc sram_pin_drivers {report} {
                 $inst setPlacementStatus PLACED
                 set load [$inst findITerm A]
                 lappend names $name
-                # The buf_8 stays free, so that repairs can buffer or size its input side
+                # The buf_16 stays free, so that repairs can buffer or size its input side
                 if {[string match *buf* [$master getName]]} { lappend kept $output } else { lappend kept $inst $output }
             }
             puts $handle [format "%s %s %s %s %.2f %.2f" [$sram getName] $pin $edge [join $names ,] \
@@ -100,6 +100,6 @@ proc sram_pin_drivers {report} {
     puts $handle "# $count pins given drivers, $skipped left (constant or undriven)"
     close $handle
     global_connect
-    puts "pin_drivers: $count SRAM address and mask pins given a buf_8, clkinv_8, clkinv_16 chain, $skipped left"
+    puts "pin_drivers: $count SRAM address and mask pins given a buf_16, clkinv_16, clkinv_16 chain, $skipped left"
     return $count
 }

@@ -57,10 +57,16 @@ ECO2_ELECTRICAL ?= size buffer
 # routed; with a 0.20 ns repair margin +0.075 and -0.058 ns).
 ECO_SKEW_TARGET ?= 0
 ECO2_SKEW_TARGET ?= 0.15
-ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
-	$(DRT_HASH) $(ECO_REROUTE) $(ECO_ELECTRICAL) $(ECO_SKEW_TARGET))
-ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
-	$(ECO_HASH) $(ECO_REROUTE) $(ECO2_ELECTRICAL) $(ECO2_SKEW_TARGET))
+# ECO_PORT_TARGET and ECO2_PORT_TARGET (ns) move each pass's clk port
+# registers further than that from the mean clock arrival toward it
+# (flow/port_skew.tcl), 0 turns it off. The specification allows 0.25 ns, and
+# the target leaves room for the pass's reroute.
+ECO_PORT_TARGET ?= 0.15
+ECO2_PORT_TARGET ?= 0.15
+ECO_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/port_skew.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
+	$(DRT_HASH) $(ECO_REROUTE) $(ECO_ELECTRICAL) $(ECO_SKEW_TARGET) $(ECO_PORT_TARGET))
+ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/port_skew.tcl flow/eco_detours.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_check.tcl,\
+	$(ECO_HASH) $(ECO_REROUTE) $(ECO2_ELECTRICAL) $(ECO2_SKEW_TARGET) $(ECO2_PORT_TARGET))
 ECO2_DIR := $(FLOW_DIR)/eco2
 FINISH_HASH := $(call hash,flow/finish.tcl flow/gds.sh,$(ECO2_HASH))
 
@@ -140,10 +146,10 @@ $(STAMPS)/drt.$(DRT_HASH): | $(STAMPS)/grt.$(GRT_HASH)
 	touch $@
 
 # One ECO pass in folder $(1) on $(1)/5_2_route.odb and its parasitics at both
-# corners, with the electrical steps $(2) and skew target $(3): repairs, incremental route in
+# corners, with the electrical steps $(2), skew target $(3) and port target $(4): repairs, incremental route in
 # sessions of its own, extraction of the result at both corners and its timing
 define eco_pass
-	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) UQA_ECO_ELECTRICAL='$(2)' UQA_ECO_SKEW_TARGET=$(3) \
+	UQA_DRT_END_ITER=$(DRT_END_ITER) UQA_ECO_REROUTE=$(ECO_REROUTE) UQA_ECO_ELECTRICAL='$(2)' UQA_ECO_SKEW_TARGET=$(3) UQA_ECO_PORT_TARGET=$(4) \
 		$(call openroad_in,$(1)) flow/eco.tcl > $(1)/logs/eco.log 2>&1 || (tail -20 $(1)/logs/eco.log; exit 1)
 	UQA_DRT_END_ITER=$(DRT_END_ITER) $(FLOW_ENV) UQA_FLOW_DIR=$(1) flow/eco_route.sh $(FLOW_THREADS)
 	for corner in slow fast; do \
@@ -161,7 +167,7 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/drt.$(DRT_HASH)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/eco2.*
 	UQA_EXTRACT_DB=5_2_route.odb UQA_EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl \
 		> $(FLOW_DIR)/logs/extract_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/extract_fast.log; exit 1)
-	$(call eco_pass,$(FLOW_DIR),$(ECO_ELECTRICAL),$(ECO_SKEW_TARGET))
+	$(call eco_pass,$(FLOW_DIR),$(ECO_ELECTRICAL),$(ECO_SKEW_TARGET),$(ECO_PORT_TARGET))
 	touch $@
 
 # Second ECO pass on the first one's routed database and extraction, in a
@@ -172,7 +178,7 @@ $(STAMPS)/eco2.$(ECO2_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	rm -rf $(ECO2_DIR) && mkdir -p $(ECO2_DIR)/logs
 	ln -s ../5_3_eco.odb $(ECO2_DIR)/5_2_route.odb
 	for corner in slow fast; do ln -s ../5_3_eco_$$corner.spef $(ECO2_DIR)/5_2_route_$$corner.spef; done
-	$(call eco_pass,$(ECO2_DIR),$(ECO2_ELECTRICAL),$(ECO2_SKEW_TARGET))
+	$(call eco_pass,$(ECO2_DIR),$(ECO2_ELECTRICAL),$(ECO2_SKEW_TARGET),$(ECO2_PORT_TARGET))
 	touch $@
 
 # Fill cells, final database, netlist, DEF and GDS

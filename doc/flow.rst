@@ -113,16 +113,13 @@ cells or tightens limits, never the reverse.
    * - ``margins.tcl``
      - The setup margin of each stage with its evidence, derived below.
    * - SRAM views
-     - Copies of both SRAMs' typical Liberty without the 0.04 ns pin slew limit,
-       and of their LEFs with ``ANTENNAGATEAREA 0.06`` on every input pin.
+     - Copies of both SRAMs' LEFs with ``ANTENNAGATEAREA 0.06`` on every input
+       pin. The stages read the kit's SRAM Liberty as installed.
 
-The SRAM Liberty asks for 0.04 ns on the address and mask pins, which no
-standard cell can drive at the slow corner, and ``repair_design`` stops on it.
-The limit is held by the constraints instead (see Constraints). The SRAM LEFs
-carry no antenna data, so the router would leave their inputs unprotected while
-``check_antennas`` passes. With a gate area on each input the antenna repair
-sees them. The SRAMs have a typical view only, which is used at every corner
-with a 10% derate.
+The SRAM LEFs carry no antenna data, so the router would leave their inputs
+unprotected while ``check_antennas`` passes. With a gate area on each input the
+antenna repair sees them. The SRAMs have a typical view only, which is used at
+every corner with a 10% derate on delays and on setup and hold checks.
 
 Wire parasitics
 ~~~~~~~~~~~~~~~
@@ -507,7 +504,23 @@ session of its own (``flow/place_repair.tcl``): in the placing session
 ``repair_design`` passed over every net that odb had built after global
 placement, and 12,101 slew violations on the rebuilt trees and the lock-up
 latch outputs stayed on the placed database, where a fresh session repairs
-them all. ``repair_design`` follows with 20% slew and capacitance margin, since
+them all.
+
+That session first gives each SRAM address and mask pin that a signal drives
+(160 of them, the other 36 are tied) a ``buf_16``, a ``clkinv_16`` and a
+``clkinv_16`` of its own, in a line out from the SRAM edge beside it
+(``flow/pin_drivers.tcl``, which lists them in ``reports/pin_drivers.txt``).
+The SRAM Liberty allows 0.04 ns there, measured from 10% to 90%, where the
+standard cells' tables run from 20% to 80%, so the timer reads a pin at 4/3 of
+its driver's table slew. No buffer drives 0.030 ns at ss, and a ``clkinv_16``
+does only with a fast input, which the middle inverter gives it. A
+``buf_8``, ``clkinv_8``, ``clkinv_16`` line read 0.0409 ns at the worst pin
+on the placement estimate, and this one 0.0391 ns (``u_pre`` ``addr0[2]``,
+20 um from its driver after legalization). The inverters and the nets from
+the ``buf_16`` on are kept from repair, and the ``buf_16`` stays free so that
+``repair_design`` can buffer the long net in front of it.
+
+``repair_design`` follows with 20% slew and capacitance margin, since
 the routed wires will be longer than the estimate. ``scan_en`` and
 ``test_mode`` are constants under the functional case analysis and
 ``repair_design`` leaves constant nets alone, so they are released again for it
@@ -1007,8 +1020,9 @@ Constraints
 ``constraints/uqa_func.sdc`` and ``constraints/uqa_scan.sdc`` each define the
 three clocks and source ``constraints/uqa_common.sdc`` (uncertainty of 0.375 ns
 setup and 0.05 ns hold, 5% derates early and late on cells and nets, 10% on the
-SRAMs, ``sky130_fd_sc_hd__buf_4`` on every input, 20 fF on every output, and a
-0.75 ns slew limit). Both read from the project root and both work before and
+SRAMs' delays and checks, ``sky130_fd_sc_hd__buf_4`` on every input, 20 fF on
+every output, and a 0.75 ns slew limit, which the timer takes together with the
+SRAM Liberty's 0.04 ns on their address and mask pins). Both read from the project root and both work before and
 after the clock tree: with ``::clock_tree_built`` set the clocks are
 propagated, and the port delays count from the mean register clock arrival
 through the installed procedure ``at_mean_arrival``.

@@ -84,6 +84,7 @@ if {[catch $setup_repair message]} {
 unset_dont_use [read_list $tech/synth_dont_use.txt]
 set_dont_use [read_list $tech/dont_use.txt]
 source flow/eco_skew.tcl
+source flow/port_skew.tcl
 repair_timing -hold -hold_margin 0.05
 eco_report repaired
 report_checks -path_delay max -group_path_count 10 -format end > $out/reports/eco_setup_ends.txt

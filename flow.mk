@@ -70,7 +70,7 @@ ECO2_HASH := $(call hash,flow/extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/po
 ECO2_DIR := $(FLOW_DIR)/eco2
 FINISH_HASH := $(call hash,flow/finish.tcl flow/gds.sh,$(ECO2_HASH))
 
-.PHONY: tech synth floorplan place cts grt drt eco eco2 finish views closure-settings check-floorplan check-floorplan-fault ci-flow flow-checks
+.PHONY: tech synth floorplan place cts grt drt eco eco2 finish views sram-pins closure-settings check-floorplan check-floorplan-fault ci-flow flow-checks
 
 tech: $(STAMPS)/tech.$(TECH_HASH)
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -204,6 +204,17 @@ views: finish
 	done
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/uqa.gds
 	ls -l $(VIEWS_DIR)
+
+# SRAM address and mask slews and the SRAMs' derated checks at each corner, on
+# the views' parasitics (a report, not a check)
+sram-pins: views
+	@mkdir -p build/reports
+	for corner in slow typical fast; do \
+		UQA_VIEW_CORNER=$$corner UQA_VIEWS_DIR=$(VIEWS_DIR) UQA_SRAM_REPORT=build/reports/sram_pins_$$corner.txt \
+			$(OPENROAD) scripts/sram_pins.tcl > $(FLOW_DIR)/logs/sram_pins_$$corner.log 2>&1 || \
+			{ tail -20 $(FLOW_DIR)/logs/sram_pins_$$corner.log; exit 1; }; \
+		head -3 build/reports/sram_pins_$$corner.txt; \
+	done
 
 # The project's own checks on the final block
 include scripts/stage_margins.mk scripts/power_ratio.mk scripts/power_sources.mk scripts/check_views.mk

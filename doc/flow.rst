@@ -897,6 +897,25 @@ it and sees the delayed clocks. Each candidate and what was done with it is in
 ``tap_sum_q[16]`` to ``[18]`` of lane 3 with two buffers: setup +0.181 ns
 after the repairs and +0.118 ns routed and extracted, hold +0.049 ns.
 
+Both passes then move the port registers of ``clk`` toward the mean clock
+arrival of all its registers (``flow/port_skew.tcl``), since the
+specification's Clocking targets put them within 0.25 ns of it at ss and r33
+ended at 0.306 ns. The tree builder and the group balancing keep group means
+together, not single registers: on r34's detailed route the ``sched``
+registers that take ``alloc_entry`` read 0.15 to 0.22 ns early, beside the
+clock's root on the west edge, and ``u_eq`` ``lanes[1].tap_select[1]``, which
+drives ``scan_out[5]``, 0.427 ns late. A register further from the mean than
+``ECO_PORT_TARGET`` or ``ECO2_PORT_TARGET`` (0.15 ns, which leaves room for
+the reroute) is moved. A late one takes its clock from the input net of the
+clock buffer that drives it, one level up its own subtree, when that buffer is
+a plain clock buffer (never a gate or an inverter) and the step does not carry
+it past the target on the early side. An early one gets one ``clkbuf_2`` of
+its own in front of its clock pin for each 0.157 ns of its lead. Arrivals are
+the late ones at ss, and the port registers are those with a path from an
+input other than a clock, reset, ``test_mode`` or ``scan_en``, or to an
+output (82 on ``clk``). ``reports/eco_port_skew.txt`` lists each and what was
+done. The hold repair follows and sees the moved clocks.
+
 The detailed route runs in OpenROAD sessions of its own
 (``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped
 about 20% into its first iteration on a reset pin without access point

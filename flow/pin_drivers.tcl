@@ -95,11 +95,12 @@ proc sram_pin_drivers {report} {
             incr count
         }
     }
-    # Kept only once every chain is joined: ODB refuses to rewire a kept cell
+    # Kept only once every chain and its supplies are joined: ODB refuses to
+    # connect a pin of a kept cell
+    global_connect
     foreach object $kept { $object setDoNotTouch 1 }
     puts $handle "# $count pins given drivers, $skipped left (constant or undriven)"
     close $handle
-    global_connect
     puts "pin_drivers: $count SRAM address and mask pins given a buf_16, clkinv_16, clkinv_16 chain, $skipped left"
     return $count
 }

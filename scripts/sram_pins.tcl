@@ -44,3 +44,15 @@ close $handle
 set first [lindex $worst(addr) 0]
 report_checks -to [get_pins $first] -path_delay max -digits 4 >> $report
 report_checks -to [get_pins $first] -path_delay min -digits 4 >> $report
+
+# The SRAM Liberty's setup (0.103 ns) and hold (-0.056 ns) must appear with
+# the late and early 10% check derates
+set text [read [open $report]]
+if {![regexp {(-?[0-9.]+)\s+\S+\s+library setup time} $text -> setup]
+    || ![regexp {(-?[0-9.]+)\s+\S+\s+library hold time} $text -> hold]} {
+    error "sram_pins: FAIL no library setup or hold time in the report of $first"
+}
+set status PASS
+if {abs($setup + 0.103 * 1.10) > 0.0002 || abs($hold + 0.056 * 0.90) > 0.0002} { set status FAIL }
+puts "RESULT sram_check_derate $corner setup $setup hold $hold $status"
+if {$status ne "PASS"} { error "sram_pins: FAIL the SRAM checks are not derated (setup $setup, hold $hold)" }

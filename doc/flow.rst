@@ -914,7 +914,10 @@ its own in front of its clock pin for each 0.157 ns of its lead. Arrivals are
 the late ones at ss, and the port registers are those with a path from an
 input other than a clock, reset, ``test_mode`` or ``scan_en``, or to an
 output (82 on ``clk``). ``reports/eco_port_skew.txt`` lists each and what was
-done. The hold repair follows and sees the moved clocks.
+done. The hold repair follows and sees the moved clocks. The step does not
+check the slew on the net that a late register moves to: on r34 the move of
+``tap_select[1]`` left its clock pin at 232.3 ps at tt, over the 150 ps
+limit (runs/r34-release.rst).
 
 The detailed route runs in OpenROAD sessions of its own
 (``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped

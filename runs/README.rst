@@ -296,3 +296,12 @@ table.
      - 226 after repair
      - 0 router violations; SIGNOFF PASS (drc, lvs, routing, antenna pass)
      - 1,266,966 (sign-off placement)
+   * - r34 the kit's SRAM slew limit with pin drivers, derated SRAM checks, clk port registers moved in the ECO passes; from an empty build folder (runs/r34-release.rst)
+     - ad702ce through the detailed route, ECO of 40523fc, finish of 2d53d31
+     - whole sign-off run, own checks and views
+     - placement +0.364, clock tree -0.911, global route -0.389, detailed route +0.003, first ECO pass -0.008, second +0.168, sign-off +0.1679
+     - -3.482 at the clock tree, -7.999 at global route, 0 after the detailed route, 0 at sign-off
+     - +0.054 at the clock tree, +0.008 at global route, +0.049 after the ECO passes, +0.0171 at sign-off (tt)
+     - 219 after repair
+     - 0 router violations; SIGNOFF FAIL (clocks, sdc, record; drc, lvs, routing, antenna pass)
+     - 1,280,373 (sign-off placement)

@@ -1,5 +1,5 @@
 r34: the kit's SRAM slew limit, derated SRAM checks and the clk port registers
-=============================================================================
+==============================================================================
 
 One layout run from a fresh clone (``/work/rel``) with a build folder that
 began empty, ``FLOW_THREADS=10`` at every stage. It brings three changes:

@@ -259,9 +259,14 @@ Own checks
 ----------
 
 ``make own-checks`` ran after the sign-off step of the same ``make signoff``.
-They were stopped before the end, at the scan shift simulation (the first
-check), to land the session's work within its time. No own check has a
-result on r34.
+The first two ran to the end; the rest were stopped during the power ratio,
+to land the session's work within its time::
+
+    RESULT scan_shift 8 8 PASS
+    RESULT four_state 1 200 PASS
+
+The power ratio, RC correlation, stage margins, the final floorplan check and
+the power sources have no result on r34.
 
 Not done
 --------

@@ -6,10 +6,16 @@
 # The tree builder and the group balancing keep the group means together, not
 # single registers, and r33 ended with a port register 0.306 ns off. Each
 # port register further than UQA_ECO_PORT_TARGET from the mean is moved:
-#   - a late one takes its clock from the input net of the clock buffer that
-#     drives it, one level up its own subtree, if that buffer is a plain clock
-#     buffer (never a gate or an inverter) and its delay does not carry the
-#     register past the target on the early side;
+#   - a late one gets clock buffers of its own beside it, which take its
+#     clock from higher up its own subtree: from the input net of the clock
+#     buffer that drives it, or of the one above that, the first level that
+#     brings the register within the target once the new buffers'
+#     port_skew_step each are added back, through plain clock buffers only
+#     (never a gate or an inverter); as few buffers as keep it off the early
+#     side of the target. The
+#     register itself is never hung on the upper net: on r34 that took
+#     u_eq/lanes[1].tap_select[1] to a leaf net far from it, at 232 ps on
+#     its clock pin at tt against sign-off's 150 ps;
 #   - an early one gets clock buffers of its own in front of its clock pin, as
 #     many as its lead takes at port_skew_step ns each.
 # Arrivals are the late ones at the slow corner. A target of 0 turns the step
@@ -81,36 +87,65 @@ if {$port_target > 0} {
             lappend moves [list delay $iterm {} $steps $line]
             continue
         }
-        set driver [[$iterm getNet] getFirstOutput]
-        set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-        if {![string match sky130_fd_sc_hd__clkbuf_* $master]} {
-            puts $port_report "leave $line: driven by ${master}, not a clock buffer"
+        # Up the subtree, level by level
+        set net [$iterm getNet]
+        set chosen ""
+        set why ""
+        for {set level 1} {$level <= 3} {incr level} {
+            set driver [$net getFirstOutput]
+            set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+            if {![string match sky130_fd_sc_hd__clkbuf_* $master]} {
+                set why "level $level driven by ${master}, not a clock buffer"
+                break
+            }
+            set input [[$driver getInst] findITerm A]
+            set net [$input getNet]
+            set rise [expr {[port_arrival $pin] - [port_arrival [port_sta_pin $input]]}]
+            # As few buffers as keep the register off the early side
+            set steps [expr {max(1, int(ceil(($rise - $offset - $port_target) / $port_skew_step - 1e-9)))}]
+            set gain [expr {$rise - $steps * $port_skew_step}]
+            if {$offset - $gain <= $port_target} {
+                set chosen [list up $iterm $net $gain $line $level $steps]
+                break
+            }
+            set why [format "level %d gains only %.3f ns with one buffer" $level $gain]
+        }
+        if {$chosen eq ""} {
+            puts $port_report "leave $line: $why"
             continue
         }
-        set input [[$driver getInst] findITerm A]
-        set input_pin [port_sta_pin $input]
-        set gain [expr {[port_arrival $pin] - [port_arrival $input_pin]}]
-        if {$offset - $gain < -$port_target} {
-            puts $port_report [format "leave %s: one level up gains %.3f ns" $line $gain]
-            continue
-        }
-        lappend moves [list up $iterm [$input getNet] $gain $line]
+        lappend moves $chosen
     }
 
     foreach move $moves {
-        lassign $move kind iterm target_net amount line
-        if {$kind eq "up"} {
-            $iterm disconnect
-            $iterm connect $target_net
-            puts $port_report [format "up %s: now on %s, about %.3f ns earlier" $line [$target_net getName] $amount]
-            incr port_moved
-            continue
-        }
+        lassign $move kind iterm target_net amount line level steps
         # Made in ODB, as the pin drivers are: the cells go at the register and
         # the pass's legalization places them
         set box [[$iterm getInst] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$kind eq "up"} {
+            # The first buffer takes the upper net, the last drives the register
+            for {set step 0} {$step < $steps} {incr step} {
+                while {[$block findInst eco_port_skew_$port_index] ne "NULL"} { incr port_index }
+                set name eco_port_skew_$port_index
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_cell] $name]
+                set net [odb::dbNet_create $block ${name}_net]
+                $net setSigType CLOCK
+                set load_net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $net
+                if {$step == 0} { [$buffer findITerm A] connect $target_net } else { [$buffer findITerm A] connect $load_net }
+                [$buffer findITerm X] connect $net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                incr port_buffers
+            }
+            puts $port_report [format "up %s: %d buffers on %s, %d levels up, about %.3f ns earlier" \
+                $line $steps [$target_net getName] $level $amount]
+            incr port_moved
+            continue
+        }
         for {set step 0} {$step < $amount} {incr step} {
             while {[$block findInst eco_port_skew_$port_index] ne "NULL"} { incr port_index }
             set name eco_port_skew_$port_index

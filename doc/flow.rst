@@ -507,7 +507,7 @@ latch outputs stayed on the placed database, where a fresh session repairs
 them all.
 
 That session first gives each SRAM address and mask pin that a signal drives
-(160 of them, the other 36 are tied) a ``buf_16``, a ``clkinv_16`` and a
+(160 of them; the other 36, all ``wmask0``, are tied) a ``buf_16``, a ``clkinv_16`` and a
 ``clkinv_16`` of its own, in a line out from the SRAM edge beside it
 (``flow/pin_drivers.tcl``, which lists them in ``reports/pin_drivers.txt``).
 The SRAM Liberty allows 0.04 ns there, measured from 10% to 90%, where the
@@ -518,7 +518,19 @@ does only with a fast input, which the middle inverter gives it. A
 on the placement estimate, and this one 0.0391 ns (``u_pre`` ``addr0[2]``,
 20 um from its driver after legalization). The inverters and the nets from
 the ``buf_16`` on are kept from repair, and the ``buf_16`` stays free so that
-``repair_design`` can buffer the long net in front of it.
+``repair_design`` can buffer the long net in front of it. The cells of each
+layer out from one SRAM edge are packed along it first, on the rows' sites,
+each as near its pin as its neighbours leave room for; a cluster that would
+move a cell more than a quarter of a ``clkinv_16`` width along the edge keeps
+its wanted spots, and the legalizer stacks those a row out. On r34, which
+aimed every line straight out from its pin, the two ``u_cap2`` ``addr1[0]``
+and ``addr1[1]`` inverters, 6.1 um apart on the north edge against an
+11.04 um cell, wanted one spot, and ``addr1[0]``'s went a row further out
+(17.6 um from its pin; 11.4 um packed, on the same global placement).
+Each tied pin's own ``conb_1`` moves beside it, in the first row or column
+out from the edge: global placement had drawn those tie cells up to 356 um
+away from their pins, and the global route's far-pin rule then gave the pin
+a ``buf_8``, at 0.067 ns at ss on r34.
 
 ``repair_design`` follows with 20% slew and capacitance margin, since
 the routed wires will be longer than the estimate. ``scan_en`` and
@@ -906,18 +918,23 @@ registers that take ``alloc_entry`` read 0.15 to 0.22 ns early, beside the
 clock's root on the west edge, and ``u_eq`` ``lanes[1].tap_select[1]``, which
 drives ``scan_out[5]``, 0.427 ns late. A register further from the mean than
 ``ECO_PORT_TARGET`` or ``ECO2_PORT_TARGET`` (0.15 ns, which leaves room for
-the reroute) is moved. A late one takes its clock from the input net of the
-clock buffer that drives it, one level up its own subtree, when that buffer is
-a plain clock buffer (never a gate or an inverter) and the step does not carry
-it past the target on the early side. An early one gets one ``clkbuf_2`` of
-its own in front of its clock pin for each 0.157 ns of its lead. Arrivals are
+the reroute) is moved. A late one gets ``clkbuf_2`` cells of its own beside
+it, the first taking its clock from higher up its own subtree: from the input
+net of the clock buffer that drives it, or of the one above that, through
+plain clock buffers only (never a gate or an inverter). The step takes the
+first level that brings the register within the target once the new cells'
+0.157 ns each are counted back, with as few cells as keep it off the early
+side. The register itself never hangs on the upper net: on r34, which moved
+it there, ``tap_select[1]`` read 232.3 ps on its clock pin at tt, over
+sign-off's 150 ps, since the upper net runs far from it. On r34's detailed
+route the new rule gives ``tap_select[1]`` three cells two levels up
+(-0.012 ns from the mean by the step's own estimate, where one level and one
+cell leave +0.255 ns). An early one gets one ``clkbuf_2`` of its own in
+front of its clock pin for each 0.157 ns of its lead. Arrivals are
 the late ones at ss, and the port registers are those with a path from an
 input other than a clock, reset, ``test_mode`` or ``scan_en``, or to an
 output (82 on ``clk``). ``reports/eco_port_skew.txt`` lists each and what was
-done. The hold repair follows and sees the moved clocks. The step does not
-check the slew on the net that a late register moves to: on r34 the move of
-``tap_select[1]`` left its clock pin at 232.3 ps at tt, over the 150 ps
-limit (runs/r34-release.rst).
+done. The hold repair follows and sees the moved clocks.
 
 The detailed route runs in OpenROAD sessions of its own
 (``flow/eco_route.sh``, ``flow/eco_route.tcl``). On r16 the router stopped

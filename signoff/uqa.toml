@@ -44,7 +44,8 @@ stage = "layout"
 reason = "scan flops, chains and lock-up latches are added after synthesis; functional mode holds scan_en and test_mode low"
 
 # SRAM views: the LEF adds a gate area to each input for antenna repair, and
-# the Liberty is the kit's, with its 0.04 ns slew limit on address and mask pins
+# the Liberty is the kit's, with its 0.04 ns slew limit on address and mask
+# pins, which sign-off holds every such pin to
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -52,10 +53,6 @@ lef = "build/flow/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/tech/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[timing.macro_pin]]
-name = ["u_cap*/u_sram/wmask0*", "u_rec*/u_sram/wmask0*", "u_pre/u_sram/wmask0*", "u_cap2/u_sram/addr1[0]"]
-reason = "the SRAM Liberty asks 0.04 ns on these pins, which they miss (r34 at ss: up to 0.067 ns on wmask0, 0.047 ns on u_cap2 addr1[0]); every wmask0 pin is tied to a constant, and the global route's far-pin buf_8 drives nine of them; they are held to the constraints' 0.75 ns and listed as a miss"
 
 # Lock-up latches between clock domains in the scan chains
 [[allow]]

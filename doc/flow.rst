@@ -1099,9 +1099,10 @@ through the installed procedure ``at_mean_arrival``.
        ``-ignore_clock_latency``, hold cut
      - none, the clocks are related
 
-OpenSTA takes a slew limit only for the whole design, so the SRAM inputs are
-held by the design's 0.75 ns, half the standard cells' own limit. Sign-off
-lists those pins under ``[[timing.macro_pin]]``. The scan ports carry no data in
+The constraints' slew limit of 0.75 ns is the whole design's; the SRAM
+address and mask pins are held to the 0.04 ns of the kit's SRAM Liberty,
+which every stage reads as installed, and sign-off judges them there (no
+``[[timing.macro_pin]]`` entry since r35). The scan ports carry no data in
 functional mode and take the allocation port's budget there, since they sit on
 the same clock.
 

@@ -256,14 +256,13 @@ miss of the specification's 0.25 ns (sign-off's bar is 0.5 ns), 0.044 ns for
 ``rx_clk`` and 0.038 ns for ``reg_clk``. The cause is the port registers
 themselves: the ``sched`` registers that take ``alloc_entry`` sit beside the
 clock's root and arrive early, and ``u_eq`` ``lanes[1].tap_select[1]``, which
-drives ``scan_out[5]``, arrives late. On r34 (runs/r34-release.rst) both ECO
-passes move such registers toward the mean, and sign-off reads 0.1387 ns at ss,
-0.0921 ns at tt and 0.0854 ns at ff for ``clk`` (none of the 82 over),
-0.045, 0.027 and 0.020 ns for ``rx_clk`` and 0.092, 0.030 and 0.017 ns for
-``reg_clk``.
-That run is not signed off: the move put ``tap_select[1]``'s clock pin at
-232.3 ps at tt, over the 150 ps clock-pin limit. The session above
-(``mean_clock_arrival``) has not been run on r33's or r34's database.
+drives ``scan_out[5]``, arrives late. Since r34 both ECO passes move such
+registers toward the mean (the flow document, ECO). On r35
+(runs/r35-release.rst) sign-off reads 0.1401 ns at ss, 0.0968 ns at tt and
+0.0888 ns at ff for ``clk``, 0.0458, 0.0275 and 0.0203 ns for ``rx_clk`` and
+0.0955, 0.0320 and 0.0198 ns for ``reg_clk``, all within the
+specification's targets, and every clock-pin slew passes. The session above
+(``mean_clock_arrival``) has not been run on r33's, r34's or r35's database.
 
 Earlier estimates at the slow corner (placeholders):
 
@@ -297,7 +296,7 @@ typical or fast corner. The specification expects the fast corner's tree to
 be about three times quicker. The port registers must sit within 0.25 ns of
 the mean on ``clk`` and within 0.3 ns on the other two (the specification,
 Clocking). r08 read 2.01 ns on ``clk`` and 2.56 ns on ``reg_clk`` before the
-trees were balanced; r33 and r34 are given above.
+trees were balanced; r33 and r35 are given above.
 
 The timing models of ``make views`` are written with the clocks propagated on
 the final database, so their arcs count from the clock pins. What they hold

@@ -305,3 +305,12 @@ table.
      - 219 after repair
      - 0 router violations; SIGNOFF FAIL (clocks, sdc, record; drc, lvs, routing, antenna pass)
      - 1,280,373 (sign-off placement)
+   * - r35 tie cells beside the tied SRAM pins, pin drivers packed along the SRAM edges, late port registers on clock buffers of their own; from an empty build folder (runs/r35-release.rst)
+     - 201ea72 through the finish stage, sign-off configuration and pending list of 02eae0d
+     - whole sign-off run, views and netlist checks
+     - placement +0.364, clock tree -0.911, global route -1.416, detailed route -0.891, first ECO pass -0.013, second +0.132, sign-off +0.1324
+     - -3.482 at the clock tree, -7.915 at global route, -3.396 after the detailed route, 0 at sign-off
+     - +0.054 at the clock tree, -0.052 at global route, +0.050 after the ECO passes, +0.0275 (ff) at sign-off
+     - 231 after repair
+     - 0 router violations; SIGNOFF OPEN (sdc open; drc, lvs, routing, antenna pass)
+     - 1,280,008 (sign-off placement)

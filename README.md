@@ -38,18 +38,18 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Placed setup slack | no worse than -0.63 ns | +0.364 ns (TNS 0, hold +0.371; r28 +0.497), repaired to the margin of 0.70 ns with the refitted table | r33 (as r31) |
 | Gate-level runs on the synthesized and final netlists (sign-off `gatesim`) | every run passes | every run passes (24 of 24 items) | r33 release run |
 | Detailed-route violations | 0 | 0 after the detailed route, after both ECO passes' routes and after each of their antenna rounds; sign-off `routing`, `lvs` and `antenna` pass, `drc` passes (3 of 3) | r33 release run |
-| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass (drc, lvs, routing, antenna, slack, clocks, electrical, ir, record among them); frozen, rebuilt, levels and faults have nothing to judge (runs/r33-release.rst). r31: SIGNOFF FAIL on setup at ss | r33 release run (`make signoff` at 3ab4794 from an empty build folder; pending list of 66d7cda) |
-| Setup and hold at sign-off, both modes, every corner | no violation | every slack item passes (48 of 48): setup +0.1177 ns at ss in mode func (`u_eq` lane 3 tap sums, with the second ECO pass's clock delay on three of their registers), hold +0.0298 ns (tt). r31: setup -0.0588 ns; r28: +0.168 ns | r33 release run |
-| Clocks at sign-off | port registers within 0.5 ns of the mean (sign-off), clock-pin slew at most 150 ps at tt | every clocks item passes (22 of 22): port skew 0.306 ns for `clk` at ss, clock-pin slew 129.6 ps at tt. r34: the port skew items pass, and the clock-pin slew fails at tt (232.3 ps at `u_eq/lanes[1].tap_select[1]`, a miss) | r33 release run; r34 |
-| `clk` port registers about the mean (specification, Clocking) | within 0.25 ns at ss | r33: 0.306 ns (a miss); r34: 0.1387 ns at ss (0 of 82 over; 0.0921 ns at tt, 0.0854 ns at ff), met | r33; r34 |
-| SRAM address and mask slew (the kit's Liberty) | at most 0.04 ns | r34: address pins 0.0470 ns at ss (`u_cap2` `addr1[0]`, a miss; the other 159 at most 0.0388 ns), 0.0308 ns at tt, 0.0232 ns at ff; the tied `wmask0` pins up to 0.0673 ns at ss (9 of 36 over, a miss) and 0.0403 ns at tt (1 over), 0.0293 ns at ff. r33 read its SRAM pins against 0.75 ns only | r34 (`make sram-pins`) |
-| Electrical at sign-off (slew, capacitance, fanout) | every item passes at every corner | every electrical item passes (19 of 19): worst slew at ss 0.505 ns (`u_rec2` address, limit 0.75 ns); r28 had 9 pins over | r33 release run |
+| Whole sign-off run, routed GDS, both modes | SIGNOFF PASS | r35: **SIGNOFF OPEN**, 28 checks pass, sdc is open on its `tool:` rows, and record wrote its figures (`--record`). r33: **SIGNOFF PASS**: 30 checks pass (drc, lvs, routing, antenna, slack, clocks, electrical, ir, record among them); frozen, rebuilt, levels and faults have nothing to judge (runs/r33-release.rst). r31: SIGNOFF FAIL on setup at ss | r35 (runs/r35-release.rst); r33 release run (`make signoff` at 3ab4794 from an empty build folder; pending list of 66d7cda) |
+| Setup and hold at sign-off, both modes, every corner | no violation | r35: every slack item passes (48 of 48), setup +0.1324 ns at ss, hold +0.0275 ns at ff. r33: every slack item passes (48 of 48): setup +0.1177 ns at ss in mode func (`u_eq` lane 3 tap sums, with the second ECO pass's clock delay on three of their registers), hold +0.0298 ns (tt). r31: setup -0.0588 ns; r28: +0.168 ns | r35; r33 release run |
+| Clocks at sign-off | port registers within 0.5 ns of the mean (sign-off), clock-pin slew at most 150 ps at tt | r35: every clocks item passes (22 of 22), clock-pin slew at most 126.03 ps at tt. r33: every clocks item passes (22 of 22): port skew 0.306 ns for `clk` at ss, clock-pin slew 129.6 ps at tt. r34: the port skew items pass, and the clock-pin slew fails at tt (232.3 ps at `u_eq/lanes[1].tap_select[1]`) | r35; r33 release run; r34 |
+| `clk` port registers about the mean (specification, Clocking) | within 0.25 ns at ss | r35: 0.1401 ns at ss (0.0968 ns at tt, 0.0888 ns at ff), met. r33: 0.306 ns (a miss); r34: 0.1387 ns at ss (0 of 82 over; 0.0921 ns at tt, 0.0854 ns at ff) | r35; r33; r34 |
+| SRAM address and mask slew (the kit's Liberty) | at most 0.04 ns | r35: address pins 0.0384 ns at ss (`u_cap0` `addr1[1]`), 0.0253 ns at tt, 0.0193 ns at ff; the tied `wmask0` pins at most 0.0012 ns; none of 196 over, and sign-off's electrical check holds all of them to 0.04 ns. r34: address pins 0.0470 ns at ss (`u_cap2` `addr1[0]`), the tied `wmask0` pins up to 0.0673 ns (9 of 36 over). r33 read its SRAM pins against 0.75 ns only | r35 (`make sram-pins`); r34 |
+| Electrical at sign-off (slew, capacitance, fanout) | every item passes at every corner | r35: every electrical item passes (19 of 19), the SRAM address and mask pins at 0.04 ns. r33: every electrical item passes (19 of 19): worst slew at ss 0.505 ns (`u_rec2` address, limit 0.75 ns); r28 had 9 pins over | r35; r33 release run |
 | RTL against the netlist (sign-off `rtl`) | pass | passes on the final netlist (7 of 7 items) | r33 release run |
-| Scan shift through every chain | 8 chains return their input | 8 of 8 on the routed netlist; the floorplan check traces all 8 chains (13,938 of 13,938 scan registers; its tracer stopped at a hold delay cell on r31, fixed in c5d0ecf) | r33 (`make own-checks`) |
-| Control outputs known after reset (four-state) | all known | all known | r33, routed netlist |
-| Idle power ratio | at most 15% | 10.37% (tt, nominal extraction; register and input activity of the RTL idle and workload runs, mapped onto the final netlist, with the power tool propagating the combinational activity; r28 9.59%) | r33 final database (`make own-checks`) |
-| RC correlation | within 10% for 90% of nets over 100 um | 75.3% of 20,901 nets (a miss, listed; median error -0.44%, Pearson 0.990; r31 75.3%, r28 74.9%) with the table fitted to r18's route, on a route its fit never saw | r33 final database (`make own-checks`) |
-| Stage margins | no endpoint over its stage margin fails | 0 (r31: 2) | r33 (`make own-checks`) |
+| Scan shift through every chain | 8 chains return their input | r35: 8 of 8. r33: 8 of 8 on the routed netlist; the floorplan check traces all 8 chains (13,938 of 13,938 scan registers; its tracer stopped at a hold delay cell on r31, fixed in c5d0ecf) | r35 (`make netlist-checks`); r33 (`make own-checks`) |
+| Control outputs known after reset (four-state) | all known | all known | r35 and r33, routed netlist |
+| Idle power ratio | at most 15% | r35: 10.46%. r33: 10.37% (tt, nominal extraction; register and input activity of the RTL idle and workload runs, mapped onto the final netlist, with the power tool propagating the combinational activity; r28 9.59%) | r35 and r33 final databases (`make power-ratio`, `make own-checks`) |
+| RC correlation | within 10% for 90% of nets over 100 um | r35: 75.1% of 20,850 nets (a miss, listed; median error -0.52%, Pearson 0.992). r33: 75.3% of 20,901 nets (a miss, listed; median error -0.44%, Pearson 0.990; r31 75.3%, r28 74.9%) with the table fitted to r18's route, on a route its fit never saw | r35 and r33 final databases |
+| Stage margins | no endpoint over its stage margin fails | 0 on r35 and r33 (r31: 2) | r35 (`make stage-margins`); r33 (`make own-checks`) |
 | Static IR drop | at most 3% per rail | 0.450% (8.10 mV) on VDD and 0.455% (8.18 mV) on VSS, with feeds at the strap ends on the die edge | r33 release run (`ir`) |
 
 ## Closed and open
@@ -238,7 +238,7 @@ every view. The project's own checks on the same run: scan shift 8 of 8,
 four-state, idle power 10.37%, stage margins, the final floorplan check and the
 power sources pass; RC correlation fails (75.3% within 10%, target 90%).
 
-r34 (runs/r34-release.rst) is one layout run from a fresh clone with an
+r34 (runs/r34-release.rst) was one layout run from a fresh clone with an
 empty build folder, for three changes. Every stage, the views and their check
 read the kit's SRAM Liberty as installed, with its 0.04 ns slew limit on the
 address and mask pins, and the placement stage drives each address pin from a
@@ -254,24 +254,38 @@ ss and hold +0.0171 ns at tt, electrical, drc, lvs, routing, antenna and ir
 among them), clocks fails on one clock-pin slew at tt, sdc on the SRAMs'
 early check derate (the run started before that item's `tool:` row was
 written), and record on the excepted endpoints (546 against r33's 558 in
-`runs/signoff.csv`, not looked into). What it leaves open is listed below. Release
-1.0 stays on r33.
+`runs/signoff.csv`). That figure counts both modes and moves with the
+antenna diodes on the nets that the exceptions reach, since the timer counts a
+diode's pin as an endpoint: r34 has two on reset nets, 2 x 273
+(runs/r35-release.rst, Excepted endpoints).
 
-Open from r34: the clock-pin slew at tt fails on one pin, `u_eq`
-`lanes[1].tap_select[1]` at 232.3 ps (limit 150 ps). The port step moved that
-register one level up its subtree onto a net whose slew it did not check.
-Ten SRAM input pins miss the kit's 0.04 ns: `u_cap2` `addr1[0]` (0.0470 ns at
-ss, its routed last wire carries 18.3 fF) and nine tied `wmask0` pins (up to
-0.0673 ns at ss), which the global route's far-pin rule buffers as it does
-any long SRAM input net. They are listed under sign-off's
-`[[timing.macro_pin]]`, held to the constraints' 0.75 ns, and every other
-address pin is judged at 0.04 ns. Sign-off's sdc check reads the SRAMs'
-early check derate (0.90) as one that helps; every SRAM hold value is
--0.056 ns, so it raises the requirement, and the item is a `tool:` row in
-`signoff/pending`, with the derated timer lines of `make sram-pins` standing
-in (that script fails when the checks are not derated). At HEAD the pin
-drivers join their supplies at placement, a placement stage that no layout
-run has yet been through (CI runs its global placement).
+r35 (runs/r35-release.rst) is one layout run from a fresh clone of 201ea72
+with an empty build folder (`make drt` and `make finish` at
+`FLOW_THREADS=10`), then the whole sign-off run at 02eae0d, which changes no
+stage input. It fixes what r34 left. Each tied `wmask0` pin's tie cell now
+moves beside it at placement (global placement had drawn them up to 356 um
+away, and the global route then buffered them), the pin drivers' cells are
+packed along each SRAM edge so that two close pins no longer aim at one spot,
+and the port step gives a late port register `clkbuf_2` cells of its own from
+up its subtree instead of hanging it on the upper net. Every SRAM address and
+mask pin meets the kit's 0.04 ns at every corner: the address pins read
+0.0384, 0.0253 and 0.0193 ns at ss, tt and ff, the mask pins at most
+0.0012 ns (`make sram-pins`). Sign-off's `[[timing.macro_pin]]` entry is gone,
+so its electrical check holds all 196 to 0.04 ns. The SRAM checks carry the
+derate (library setup 0.1133 ns and hold -0.0504 ns at every corner), and the
+`clk` port registers lie within 0.1401 ns of the mean at ss (0.0968 ns at
+tt, 0.0888 ns at ff; target 0.25 ns). Its sign-off reads **SIGNOFF OPEN**:
+28 checks pass, among them slack (setup +0.1324 ns at ss, hold +0.0275 ns at ff), clocks, electrical, drc, lvs, routing, antenna and ir; record wrote its figures and compared none (`--record`). The sdc check's two items are open on their `tool:` rows: it
+reads the SRAMs' early check derate of 0.90 as one that helps, though every
+SRAM hold value is -0.056 ns, so it raises the requirement. A second try
+with signoff 1.6d on r34's database gave the same, and the timer's derated
+lines of `make sram-pins` stand in (that script fails when the checks are
+not derated). `runs/signoff.csv` now holds r35's figures (`--record` in the
+same run). The global route read -1.416 ns, all of it on six endpoints
+behind one hold delay cell that the route's hold repair put in front of a
+buffer feeding a scan data pin and the lane 3 tap sums; the first ECO pass
+recovered them by sizing. Release 1.0 stays on r33 and its tag; r35 is the
+newest layout.
 
 Open: RC correlation, 75.3% of nets over 100 um within 10% on r33 (target
 90%). Four different fits have missed it (the flow's first table, a refit of
@@ -327,7 +341,8 @@ the second ECO pass of 3ab4794 on r31's first-pass database; r33 at 3ab4794
 from an empty build folder in one invocation, with the pending list of
 66d7cda; r34 from an empty build folder, at ad702ce through the detailed
 route, with the ECO of 40523fc, the finish stage of 2d53d31 and the pending
-list of 40523fc).
+list of 40523fc; r35 from an empty build folder at 201ea72 through the
+finish stage, sign-off with the configuration and pending list of 02eae0d).
 
 ## Use
 

@@ -105,7 +105,9 @@ The placement gave 160 address pins a driver line and moved the tie cells
 of the 36 tied ``wmask0`` pins beside them (``reports/pin_drivers.txt``).
 ``u_cap2`` ``addr1[0]``'s last inverter lies 11.4 um from its pin (r34
 17.6 um), and every tie cell of a ``wmask0`` pin within 17.1 um (r34 up to
-356 um). On the final database, with the views' parasitics of each corner
+356 um); these distances run from each pin to its driver's output pin on the
+placed database, read with a throwaway OpenROAD script that is not
+committed. On the final database, with the views' parasitics of each corner
 (``make sram-pins``, ``build/reports/sram_pins_<corner>.txt``):
 
 .. list-table::

@@ -367,7 +367,7 @@ its reset value on a core reset.
      - [1:0] MOD: 0 QPSK, 1 16-QAM, 2 and 3 64-QAM. [7:4] TRAIN_SHIFT and [11:8]
        TRACK_SHIFT, the LMS step shifts ``s`` for training and decision-directed symbols.
        At the nominal signal level the loop converges with TRAIN_SHIFT 9 or 10 and
-       TRACK_SHIFT 11 or 12. Shifts of 10 and 12 read within 0.75 dB of the
+       TRACK_SHIFT 11 or 12. Shifts of 10 and 12 read within 1 dB of the
        channel's SNR. A training shift of 7 diverges (flat channel at 60 dB SNR,
        exact initial taps, 96-symbol preamble: the error grows from 1 to 200 LSB
        during the preamble and the record reads an MER of 19 dB). Other values

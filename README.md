@@ -42,7 +42,7 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/).
 | Setup and hold at sign-off, both modes, every corner | no violation | r35: every slack item passes (48 of 48), setup +0.1324 ns at ss, hold +0.0275 ns at ff. r33: every slack item passes (48 of 48): setup +0.1177 ns at ss in mode func (`u_eq` lane 3 tap sums, with the second ECO pass's clock delay on three of their registers), hold +0.0298 ns (tt). r31: setup -0.0588 ns; r28: +0.168 ns | r35; r33 release run |
 | Clocks at sign-off | port registers within 0.5 ns of the mean (sign-off), clock-pin slew at most 150 ps at tt | r35: every clocks item passes (22 of 22), clock-pin slew at most 126.03 ps at tt. r33: every clocks item passes (22 of 22): port skew 0.306 ns for `clk` at ss, clock-pin slew 129.6 ps at tt. r34: the port skew items pass, and the clock-pin slew fails at tt (232.3 ps at `u_eq/lanes[1].tap_select[1]`) | r35; r33 release run; r34 |
 | `clk` port registers about the mean (specification, Clocking) | within 0.25 ns at ss | r35: 0.1401 ns at ss (0.0968 ns at tt, 0.0888 ns at ff), met. r33: 0.306 ns (a miss); r34: 0.1387 ns at ss (0 of 82 over; 0.0921 ns at tt, 0.0854 ns at ff) | r35; r33; r34 |
-| SRAM address and mask slew (the kit's Liberty) | at most 0.04 ns | r35: address pins 0.0384 ns at ss (`u_cap0` `addr1[1]`), 0.0253 ns at tt, 0.0193 ns at ff; the tied `wmask0` pins at most 0.0012 ns; none of 196 over, and sign-off's electrical check holds all of them to 0.04 ns. r34: address pins 0.0470 ns at ss (`u_cap2` `addr1[0]`), the tied `wmask0` pins up to 0.0673 ns (9 of 36 over). r33 read its SRAM pins against 0.75 ns only | r35 (`make sram-pins`); r34 |
+| SRAM address and mask slew (the kit's Liberty) | at most 0.04 ns | r35: address pins 0.0384 ns at ss (`u_cap0` `addr1[1]`), 0.0253 ns at tt, 0.0193 ns at ff; the tied `wmask0` pins at most 0.0012 ns; none of 196 over, and sign-off's electrical check holds all of them to 0.04 ns. r34: address pins 0.0470 ns at ss (`u_cap2` `addr1[0]`), the tied `wmask0` pins up to 0.0673 ns (9 of 36 over). r33: 0.505 ns at ss (`u_rec2` `addr0[8]`), a miss. | r35 (`make sram-pins`); r34 |
 | Electrical at sign-off (slew, capacitance, fanout) | every item passes at every corner | r35: every electrical item passes (19 of 19), the SRAM address and mask pins at 0.04 ns. r33: every electrical item passes (19 of 19): worst slew at ss 0.505 ns (`u_rec2` address, limit 0.75 ns); r28 had 9 pins over | r35; r33 release run |
 | RTL against the netlist (sign-off `rtl`) | pass | passes on the final netlist (7 of 7 items) | r33 release run |
 | Scan shift through every chain | 8 chains return their input | r35: 8 of 8. r33: 8 of 8 on the routed netlist; the floorplan check traces all 8 chains (13,938 of 13,938 scan registers; its tracer stopped at a hold delay cell on r31, fixed in c5d0ecf) | r35 (`make netlist-checks`); r33 (`make own-checks`) |
